@@ -1,0 +1,378 @@
+einbeck specification
+=====================
+
+einbeck is a 100 Hz up-converter for 625-line standard-definition video. It sits beside a companion chip that holds the
+field memory and estimates motion. For every output field the companion chip sends the previous and the next input
+field, one motion vector for every block of 8 pixels by 4 lines, and two field-phase flags. einbeck passes original
+fields through and builds interpolated fields from a weighted median of motion-compensated candidates. It is built on
+IHP SG13G2 with a full pad ring and is signed off as one flat level, ``einbeck``. The ports, timing at the pins and the
+registers are in the interface note.
+
+Rates and sizes
+---------------
+
+At 100 Hz a field line lasts 32 us, which is 1728 cycles of the 54 MHz video clock and 3200 cycles of the 100 MHz core
+clock. An active line holds 720 pixels of 4:2:2 video, 1440 bytes, or 180 words of 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - line store per field
+     - 20 lines
+     - four banks of 1024 x 64, five line slots each
+   * - words used per bank
+     - 900 of 1024
+     - 5 slots x 180 words
+   * - vector store
+     - 360 of 512 entries
+     - 4 block rows x 90 blocks, at 128 entries a row
+   * - throughput goal
+     - 2880 cycles per line
+     - 4 core cycles per output pixel, stalls included
+   * - nominal issue rate
+     - 1 pixel per 2 cycles
+     - luma and chroma take alternate cycles in the sort network
+   * - candidates
+     - 12 (8 to 16, even)
+     - the parameter ``CANDIDATES``, half from each field
+   * - output buffer
+     - 64 pixels of 16 bits
+     - covers the 53-pixel deficit of a 2880-cycle line against a 2667-cycle active output
+   * - output latency
+     - 10 field lines
+     - the deepest candidate line, y + 9, must be written before line y is produced
+
+The output sends 1440 active bytes in 2667 core cycles. Production of output line y therefore starts at the EAV of
+input line y + 9, which is 533 core cycles before the SAV of line y + 10 at which the line starts to leave. The core
+stops while the output buffer is full.
+
+Interpolation
+-------------
+
+An interpolated output field is computed from the previous field P, the next field N and the block vectors of the same
+field. Let L be ``FIELD_LINES``, and clamp(v, a, b) the nearest value to v in a to b.
+
+For output pixel x (0 to 719) of output line y (0 to L - 1) we take the vector (vx, vy) of block (x / 8, y / 4), with
+the division rounded down. The previous field uses the sign s = -1 and the next field s = +1.
+
+Weight class
+~~~~~~~~~~~~
+
+The inconsistency D of a block is the sum, over its eight neighbours, of \|vx - vx'\| + \|vy - vy'\|, where (vx', vy') is
+the neighbour's vector. A neighbour outside the picture counts as the block itself and adds 0. The weight class is
+c = min(7, D >> ``WEIGHT_SHIFT``), and candidate i gets the 4-bit weight ``WEIGHT[c][i]``.
+
+Candidates
+~~~~~~~~~~
+
+Each field gives K = ``CANDIDATES`` / 2 candidates, K from 4 to 8. Candidates 0 to K - 1 come from P, and K to 2K - 1 from
+N in the same order. In field f with sign s, the centre line is yc = clamp(y + s vy, 0, L - 1), the line above
+ya = clamp(y + s vy - 1, 0, L - 1), and the line below yb = clamp(y + s vy + 1, 0, L - 1). The shifted pixel is
+xs = clamp(x + s vx, 0, 719).
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - kind
+     - line
+     - luma pixel
+     - chroma pair
+   * - 0
+     - centre
+     - yc
+     - xs
+     - xs / 2
+   * - 1
+     - line above
+     - ya
+     - xs
+     - xs / 2
+   * - 2
+     - line below
+     - yb
+     - xs
+     - xs / 2
+   * - 3
+     - zero vector
+     - y
+     - x
+     - x / 2
+   * - 4
+     - left
+     - yc
+     - clamp(xs - 1, 0, 719)
+     - clamp(xs / 2 - 1, 0, 359)
+   * - 5
+     - right
+     - yc
+     - clamp(xs + 1, 0, 719)
+     - clamp(xs / 2 + 1, 0, 359)
+   * - 6
+     - zero vector left
+     - y
+     - clamp(x - 1, 0, 719)
+     - clamp(x / 2 - 1, 0, 359)
+   * - 7
+     - zero vector right
+     - y
+     - clamp(x + 1, 0, 719)
+     - clamp(x / 2 + 1, 0, 359)
+
+The luma candidate is the Y sample of the luma pixel. The chroma candidate is the chroma sample of the chroma pair with
+the parity of x: Cb for even x and Cr for odd x, which are bytes 4p and 4p + 2 of pair p. Every candidate of a stream
+lies within one sample of its base position, so two adjacent words of a line always hold it.
+
+Weighted median
+~~~~~~~~~~~~~~~
+
+Luma and chroma are computed alike, with the same weights. The candidates are sorted by value. With W the sum of all
+weights, the result is the smallest sorted value v(j) whose weights up to and including j sum to at least W / 2, that
+is 2 S(j) >= W. Equal values give the same result in either order. When every weight is 0, the result is the smallest
+value.
+
+Output pixel x carries the luma result as Y and the chroma result as Cb (even x) or Cr (odd x), so the output line has
+the same byte layout as the input. Every result is one of the input samples, so it stays in 1 to 254.
+
+Original fields
+~~~~~~~~~~~~~~~
+
+Output line y of an original field is line y of the shown field, byte for byte.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``vid_in``
+     - video
+     - finds timing codes, counts lines, packs active bytes into words and vector bytes into vectors, samples the phase
+       flags, and writes the input and vector FIFOs
+   * - ``line_store``
+     - core
+     - eight bank columns with write buffers, the line sequence, and the pass-through reader
+   * - ``vector_unit``
+     - core
+     - keeps four block rows in the vector store, measures each block's inconsistency and looks up its weights
+   * - ``fetch``
+     - core
+     - computes the bank, slot and word of every candidate, issues reads with conflict freeze, and selects candidate
+       bytes through the crossbar
+   * - ``median``
+     - core
+     - compare-exchange sort network carrying a weight with each value, and the weighted-median select
+   * - ``out_fmt``
+     - core and video
+     - output buffer across the domains, timing codes delayed by 10 lines, BT.656 output
+   * - ``spi_regs``
+     - SPI and core
+     - SPI slave, register file, write crossing, status and interrupt
+   * - ``mbist``
+     - core
+     - March C- test of the nine macros through their BIST ports
+   * - ``clk_rst``
+     - all
+     - reset synchronizers, soft resets, video clock watchdog, forwarded clock
+
+Line sequence
+~~~~~~~~~~~~~
+
+``vid_in`` sends the core a field entry at the SAV of line 0, with its phase flags and whether it is valid, and a line
+entry at every EAV. A field is valid when ``CONTROL.ENABLE`` is 1 and both FIFOs have both sides out of reset at its
+first SAV. Words of active lines follow in the same FIFO, in order.
+
+For a valid field, ``line_store`` takes ``FIELD_LINES`` and the phase, and at the line entry of input line n, for n
+from 9 to L + 8, starts output line y = n - 9. An interpolated line goes to ``vector_unit`` and ``fetch``, an original
+line to the pass-through reader. Only the shown field is written in an original field. Both are written in an
+interpolated field.
+
+Fetch pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - F0
+     - accept a pixel with its block vector and weights, compute lines, slots and word addresses
+   * - F1
+     - bank one-hots are registered; a read is needed for every word that its stream's window lacks; a conflict is
+       detected here and freezes F0 and F1 in this cycle; one requester per bank is served, chosen from a served mask
+       that advances while F1 is frozen; addresses and enables drive the macro pins
+   * - F2
+     - macro access, read data captured in the register at the macro pins
+   * - F3
+     - the crossbar picks candidate bytes from the stream windows into the candidate register
+   * - M1 to Mk
+     - compare-exchange stages, about three comparator levels each
+   * - W
+     - prefix sum of the weights in sorted order and the select
+
+Each candidate stream of each field (centre line, line above, line below, zero-vector line) keeps a window of two
+tagged words. Read capture and the windows sit outside the freeze, so every word that a bank returns lands in its
+window while F0 and F1 hold. Candidates reach the sort network four conflict-free cycles after the vector is accepted,
+and their weights travel with them.
+
+Output buffer and stalls
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output buffer drains one pixel every 3.70 core cycles during the active part of a line, 2667 cycles in all, and
+production starts 533 cycles earlier. The buffer is full after about 64 pixels, so a line starts the active period
+64 pixels ahead. We bound how stalls may cluster: over any run of pixels of a line, the production time, without the
+cycles in which the buffer was too full, must not exceed the drain time of those pixels by more than 230 cycles. A line
+of 2880 cycles with stalls spread evenly meets the bound, and so does the worst conflict case of the testbench.
+
+Memories and line interleave
+----------------------------
+
+Each field is written into four single-port ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` banks. Input line n goes to bank
+n mod 4, slot s = (n / 4) mod 5, at address 180 s + w for word w. A sample and its vertical neighbours always sit in
+three different banks. Word w holds active bytes 8w to 8w + 7, byte 8w + b in bits 8b + 7 to 8b.
+
+While output line y is produced, lines y - 9 to y + 9 may be read and line y + 10 is written. Line y + 10 replaces
+line y - 10, so 20 line slots are exactly enough.
+
+The macros' clock-to-output at the slow corner is 7.27 ns for the 1024x64 and 6.25 ns for the 512x16. With the 5%
+derate and 0.3 ns of uncertainty that leaves under 2 ns of a 10 ns cycle, so ``A_DOUT`` drives a register placed at the
+pin edge with no logic in between. ``A_MEN``, ``A_REN`` and ``A_WEN`` need 0.3 to 1.0 ns of setup, and the path from
+conflict detection to those pins in the farthest column is named in the timing reports. ``A_DLY`` is tied high and the
+byte masks are all ones.
+
+Vector store
+~~~~~~~~~~~~
+
+The vectors go into one ``RM_IHPSG13_1P_512x16_c2_bm_bist``. Block row k is stored in row slot k mod 4 at address
+128 (k mod 4) + b for block b. While output block row r is produced, rows r - 1, r and r + 1 are read and row r + 2
+arrives. Row k arrives in input lines 4k + 2 to 4k + 5, and output line y is produced from the EAV of input line y + 9,
+so row r + 2 starts to arrive only after the last line of row r - 2 is done, and row r + 1 is complete before the first
+line of row r starts. An assertion in ``vector_unit`` fails if a row in use is overwritten. Vector rows of L / 4 and
+above are dropped.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty
+   * - ``core_clk``
+     - ``clk_core``
+     - 10.0 ns
+     - 0.3 ns
+   * - ``vid_clk``
+     - ``vid_clk_i``
+     - 18.518 ns
+     - 0.5 ns
+   * - ``vid_out_clk``
+     - ``vid_clk_o``, generated from ``vid_clk``
+     - 18.518 ns
+     - 0.5 ns
+   * - ``spi_clk``
+     - ``spi_sclk``
+     - 40.0 ns
+     - 1.0 ns
+
+The three primary clocks are mutually asynchronous, and hold uncertainty is 50 ps on each. Crossings use wrappers:
+
+- input words and vectors cross from video to core through Gray-pointer FIFOs of 4 and 8 entries,
+- output pixels cross back through the 64-pixel output buffer, a Gray-pointer FIFO,
+- register writes cross from SPI to core as held data qualified by a synchronized toggle,
+- register reads return as held data that the SPI side takes after a synchronized acknowledge,
+- ``CONTROL.ENABLE`` crosses to the video domain as a synchronized level, and the underflow flag comes back as a toggle.
+
+Every crossing gets a ``set_max_delay`` bound in the constraints and an entry in the sign-off configuration.
+
+Clock gates sit at their units and never at the root. A bank column's gate clocks the macro and its pin registers
+together. Register-level gates come from synthesis on register enables. At least 90% of flops sit behind a gate.
+
+Resets
+------
+
+Every domain has a reset synchronizer on ``rst_n`` with asynchronous assertion. In test mode the synchronizers are
+bypassed, so ``rst_n`` reaches every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it keeps
+   * - ``rst_n``
+     - everything, registers to their reset values
+     - nothing
+   * - ``CONTROL.CORE_RESET``
+     - the core pipeline: line store sequence, vector unit, fetch, sort network, output buffer, memory BIST, and both
+       FIFO directions
+     - registers, the SPI write crossing, the video domain
+   * - ``CONTROL.VIDEO_RESET``
+     - ``vid_in``, the video side of ``out_fmt``, and both FIFO directions
+     - registers, the core pipeline apart from the FIFOs
+   * - video clock lost
+     - as both soft resets together, until the clock has run again for 16 toggles
+     - registers
+   * - ``spi_cs_n`` high
+     - the SPI bit counter and shift register
+     - the held write, its toggle, and all registers
+
+Each FIFO between clock domains is reset by both domains' resets, each synchronized into the other side, and its write
+side accepts nothing until both sides are out of reset. After any reset, video input resumes at the next field's first
+SAV, and the output carries blanking until a field that started after the reset is shown.
+
+The register file and the receiving end of the SPI write crossing are reset by ``rst_n`` alone, so a soft reset never
+clears its own request. On leaving reset the receiver takes the synchronized toggle as its previous value, so no write
+is replayed. The SPI side's toggle, held address and held data are also reset by ``rst_n`` alone, so raising
+``spi_cs_n`` right after a write neither loses it nor makes a second edge.
+
+The video clock can stop without warning. A toggle flop on ``vid_clk`` is synchronized into ``core_clk``, and a
+watchdog that sees no edge for 64 core cycles holds the video domain and the core pipeline in reset and sets
+``STATUS.VIDEO_LOST``. This clears the output buffer and any part of a line left in it. The watchdog releases after 16
+edges, and the output then resumes at the next field as after any reset. The watchdog is off in test mode.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - held by case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 0
+     - as above
+   * - ``bist``
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
+     - as above
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - every clock at 40 ns from its own pad
+
+Scan is full muxed-D scan with one chain group per clock domain, so no chain mixes clocks. Eight core chains run from
+``vid_prev[7:0]`` to ``vid_out[7:0]``, the video chain from ``vid_vec[0]`` to ``irq``, and the SPI chain from
+``vid_vec[1]`` to ``bist_done``. In shift mode each scan input and output is timed against the clock of its own chain,
+with the budget of its pad. The output multiplexers for scan sit in the chip top. Clock gates pass the clock while
+``scan_en`` is 1.
+
+Memory BIST
+~~~~~~~~~~~
+
+A write of ``BIST_CONTROL.START`` runs a March C- test over all nine macros at speed on ``core_clk``, one macro at a
+time, with the vector store first. BIST runs only while video processing is stopped (``ENABLE`` 0 and no field active).
+A request at any other time is refused and sets ``STATUS.BIST_REFUSED``. Every ``A_MEN`` is held low for two cycles
+around each change of ``A_BIST_EN``, as the macro datasheet requires. At the end ``STATUS.BIST_DONE`` is set, and
+``STATUS.BIST_FAIL`` with ``BIST_RESULT`` if a macro failed. After BIST the line slots and vector rows hold test
+patterns, which no later field reads because every shown field writes its own lines first.
+
+Testing one macro at a time keeps the array current to one access per cycle, against about 0.6 accesses per cycle over
+eight banks in the interpolated workload.

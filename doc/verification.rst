@@ -13,6 +13,7 @@ gives a 32-bit seed S, the active lines L, and for each field its phase flags an
 
 Random numbers come from xorshift32: ``s ^= s << 13; s ^= s >> 17; s ^= s << 5``, all modulo 2^32, and each step
 returns the new s. A stream is started from a 32-bit key k as s = (k * 2654435761) mod 2^32, with s = 1 if that is 0.
+The fields of a case are numbered from 0 in the order they are sent.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +56,8 @@ numbers:
      - 0
    * - extremes
      - 4
-     - +64 for even b + k, else -64
-     - +8 for even (b / 2) + k, else -8
+     - +64 when b + k is even, else -64
+     - +8 when (b / 2) + k is even, with b / 2 rounded down, else -8
    * - zero
      - 5
      - 0
@@ -78,52 +79,104 @@ text, one value a line:
    * - file
      - contents
    * - ``case.hex``
-     - seed (8 digits), L, number of fields F, CANDIDATES, then for each field one byte: phase flags in bits 5:4 and the
-       vector pattern in bits 3:0
+     - seed (8 digits), L, number of fields F, CANDIDATES, then for each field one byte: phase flags in bits 5:4
+       (``show_next`` in bit 5, ``interp`` in bit 4) and the vector pattern in bits 3:0
    * - ``regs.hex``
      - the register writes made before video starts, address and data alternating, ended by FFFF
    * - ``inputs.hex``
-     - CRC-32 of every active input line of every field, previous then next, and of every field's vector bytes
+     - for each field: the CRC-32 of each active line of the previous stream (line 0 first), then of each line of
+       the next stream, then of the field's L / 4 x 180 vector bytes in the order they are sent (block row 0 first,
+       blocks 0 to 89, vx before vy)
    * - ``expected.hex``
-     - CRC-32 of the 1440 active bytes of every output line of every field, each field computed as if it is shown
+     - CRC-32 of the 1440 active bytes of every output line, field by field and line 0 first, each field computed as if
+       it is shown
 
-The CRC is the common CRC-32 (reflected polynomial 0xEDB88320, initial value and final xor 0xFFFFFFFF). The
-testbench first checks its own input lines against ``inputs.hex``, so a difference between its pattern generator and the
-model's shows up as such. The testbench knows from its own scenario which fields are shown. A field that is not shown
-must carry blanking in every active line that it sends.
+Each file starts with a ``//`` comment line. The CRC is the common CRC-32 (reflected polynomial 0xEDB88320, initial
+value and final xor 0xFFFFFFFF). The testbench first checks its own input lines against ``inputs.hex``, so a difference
+between its pattern generator and the model's shows up as such. The testbench knows from its own scenario which fields
+are shown. A field that is not shown must carry blanking in every active line that it sends.
 
 Runs
 ----
+
+Every run starts alike. ``clk_core`` runs at the period that ``+period_ns`` gives (10 ns), ``vid_clk_i`` at 18.518 ns
+and ``spi_sclk`` at 40 ns during transfers only, with phases that never line up. The video stream starts with
+``rst_n`` low, and ``rst_n`` rises at 200.7 ns, in the first blanking line. The host then writes ``regs.hex`` and reads
+back every register that it wrote. Field f starts at input line 12 + f (L + 12), and a run ends once the last field's
+last output line has left, during input line L + 10 of that field. Positions below are given as field f, input line y
+of that field.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - what it shows
+     - fields
+     - what the host does
    * - ``test=workload``
-     - sustained interpolated fields with random vectors; prints ``FIGURE line_cycles N`` from ``LINE_CYCLES``; gives the
-       full-load activity for power
+     - 3 interpolated, random vectors, L = 32
+     - reads ``STATUS`` in field 0, line 5 (``FIELD_ACTIVE`` only), prints ``FIGURE line_cycles N`` from
+       ``LINE_CYCLES`` at the end, then clears it. The run gives the full-load activity for power.
    * - ``test=passthrough``
-     - original fields only, alternating the shown stream; pass-through activity for power
+     - 3 original, shown stream previous, next, previous, L = 32
+     - reads ``STATUS`` in field 0, line 5, and ``LINE_CYCLES`` = 0 at the end. Pass-through activity for power.
    * - ``test=idle``
-     - configured with ``ENABLE`` set and no video; idle activity for power
+     - none, L = 16
+     - reads every register at its reset value (weights, ``ID`` and four unused addresses included), sets ``ENABLE``
+       and sends blanking lines until input line 15. No output line may have V = 0. Idle activity for power.
    * - ``test=conflict``
-     - vy = 4 with vx changing every block, the worst bank-conflict case, compared with the model
+     - 2 interpolated, vy = 4 with vx changing every block, L = 32
+     - prints ``LINE_CYCLES`` and clears it. This is the worst bank-conflict case.
    * - ``test=pan``
-     - vy = 0 with vx = 8 and then 64; line cycles reported
+     - 2 interpolated, vy = 0 with vx = 8, then vx = 64, L = 32
+     - prints ``FIGURE line_cycles N`` and clears ``LINE_CYCLES``
    * - ``test=edges``
-     - vectors at +-64 and +-8 at the picture edges, original and interpolated fields alternating, output timing checked
+     - 4, interpolated with vectors at +-64 and +-8 and original in turn, L = 16
+     - nothing beyond the common checks, which include the output timing across field types
    * - ``test=reset_core``
-     - ``CORE_RESET`` in mid-line, then the first access after it ends
+     - 3 interpolated, L = 16
+     - sets ``CORE_RESET`` in field 1, line 5. During the reset a write to ``FIELD_LINES`` must be dropped with
+       ``WRITE_DROPPED`` and ``irq`` set, and ``STATUS`` can be cleared. ``CORE_RESET`` is cleared in line 7, and the
+       next transfers read ``SCRATCH`` and write ``WEIGHT_SHIFT``, which must not be dropped. Field 1 is blanking,
+       fields 0 and 2 are shown.
    * - ``test=reset_video``
-     - ``VIDEO_RESET`` in mid-line, then the first access after it ends
+     - 3 interpolated, L = 16
+     - sets ``VIDEO_RESET`` in field 1, line 5 and clears it in line 7, while the stream runs on, then reads ``SCRATCH``.
+       Field 1 is blanking, fields 0 and 2 are shown.
    * - ``test=reset_spi``
-     - ``spi_cs_n`` raised in mid-transfer and right after a write, and the first SPI write after power-up
+     - 2 interpolated, L = 16
+     - writes ``SCRATCH`` 80 ns after ``rst_n`` rises. In field 0, line 4 it aborts a write after 12 bits and a read
+       after 30 bits, then writes ``CONTROL`` and ``SCRATCH`` with ``spi_cs_n`` rising 5 ns after the last falling edge
+       of ``spi_sclk``. Each write must take effect exactly once, and no other register may change. Both fields are
+       shown.
    * - ``test=bist``
-     - BIST requested mid-field and refused, then run, then video resumed
+     - 5 interpolated, L = 16
+     - writes ``BIST_CONTROL.START`` in field 0, line 5, which must be refused. ``ENABLE`` is cleared in line 8, and
+       BIST starts once ``FIELD_ACTIVE`` reads 0. After ``bist_done`` rises, ``STATUS`` must read ``BIST_DONE`` alone and
+       ``BIST_RESULT`` 0. ``ENABLE`` is then set at least two lines before a field start. Fields that start with
+       ``ENABLE`` clear are blanking, and at least one field after BIST must be shown.
    * - ``test=clock_stop``
-     - ``vid_clk_i`` stopped in mid-line with pixels in the output buffer, then restarted
+     - 4 interpolated, L = 16
+     - stops ``vid_clk_i`` for 5 us in field 1, line 12, while output line 2 is leaving. ``VIDEO_LOST`` and ``irq`` must
+       be set during the stop, and ``VIDEO_LOST`` is cleared after the restart. Output lines 0 and 1 of field 1 are
+       shown, line 2 is not compared, the rest of field 1 is blanking, and fields 2 and 3 are shown.
 
-Every run fails on an output line that differs from the model, on a timing code that is not the input's delayed by 10
-lines, on ``STATUS.UNDERFLOW``, and on a watchdog time-out. An assertion in the RTL fails a run if a vector row in use
-is overwritten.
+Every run checks the following:
+
+- Before any video is sent, the testbench's own input lines and vectors must match ``inputs.hex``.
+- Every timing code on ``vid_out`` must be ``FF 00 00 XY`` with correct protection bits, 284 or 1444 cycles after the
+  previous code, and at a fixed delay from the input code at the same position. Its V and F bits must be those of the
+  input code of the same kind (EAV or SAV) 10 lines earlier, where input codes sent before the release of a reset count
+  as V = 1 and F = 0. The testbench sends the EAV and SAV of a line with the same V and F, as BT.656 does.
+- Every output line with V = 0 must match ``expected.hex`` when its field is shown and be blanking otherwise. A field
+  is shown when ``ENABLE`` was set at its first SAV, no BIST ran then, and no reset or clock loss came between that
+  SAV and the line. A line that a reset cuts short is not compared.
+- Horizontal blanking and lines with V = 1 must carry ``80 10`` repeated.
+- ``spi_miso`` must be 0 while ``spi_cs_n`` is high and during the command and turnaround bits.
+- After every read of ``STATUS``, ``irq`` and ``bist_done`` must agree with the value read.
+- At the end ``STATUS`` must read 0, which means that ``UNDERFLOW`` was never set, and the low byte of ``ID`` must equal
+  ``CANDIDATES`` of the case.
+- Each field must give L output lines with V = 0, or at most L when a video reset or clock loss blanked part of its
+  history.
+
+A run fails at its tenth error, and its watchdog ends it 60 lines after the stream should have ended. The testbench
+drives the pins only, so the input FIFO and the vector store are checked by assertions in the RTL.

@@ -1,0 +1,120 @@
+einbeck design review
+=====================
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it.
+A second reading added the cases R-1 to R-4. Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it. Run names are those of the testbench
+(doc/verification.rst); timing items are covered by the sign-off timing run in all three modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The output sends 1440 bytes in 2667 core cycles but a line may take 2880. With stalls spread evenly the core is
+       53 pixels short at EAV, so a small buffer runs dry in mid-line while the line count still looks met.
+     - high
+     - A 64-pixel output buffer, production from the EAV of input line y + 9, back-pressure when the buffer is full,
+       and a bound on how stalls may cluster in a line.
+     - ``test=workload`` and ``test=conflict``; the testbench fails on any underflow
+   * - DR-2
+     - With vy = 4 the zero-vector line and the shifted line share a bank in different slots. Freezing the read-data
+       register loses a word, and withholding the enable repeats the conflict forever. ``A_MEN`` setup is positive at
+       the slow corner.
+     - high
+     - A served mask in F1 issues one requester per bank per cycle and advances during the freeze. Read capture and
+       the windows stay outside the freeze. The freeze-to-``A_MEN`` path is reported by name.
+     - ``test=conflict`` against the model; the path in the placement timing report
+   * - DR-3
+     - A video soft reset sets one FIFO pointer to 0 while the other side keeps its count, so stale words are read.
+       A core reset alone gives the reverse, and ``vid_in`` keeps pushing while the core is in reset.
+     - high
+     - Each FIFO is reset by both domains' resets, synchronized across. Nothing is accepted until both sides are out
+       of reset. Input resumes at the next field's first SAV and the output sends blanking until a whole field is
+       ready.
+     - ``test=reset_core``, ``test=reset_video``, ``test=reset_spi``
+   * - DR-4
+     - An SPI reset synchronizer on SCLK drops the first two bits after power-up. A core reset alone clears the toggle
+       receiver, so the last write replays, and a replayed soft reset keeps the core in reset.
+     - high
+     - The SPI slave is reset asynchronously by ``rst_n`` or ``spi_cs_n`` high and released while SCLK is low. The
+       register file and the toggle receiver are reset by ``rst_n`` alone. The receiver takes the synchronized toggle
+       on reset exit. Dropped writes set ``STATUS.WRITE_DROPPED``.
+     - ``test=reset_spi`` (first write after power-up), ``test=reset_core`` (access right after a soft reset)
+   * - DR-5
+     - ``irq`` and ``bist_done`` are launched by ``core_clk``, and a 20 ns output budget against a 10 ns clock leaves
+       -10.3 ns.
+     - high
+     - Both are asynchronous level outputs in ``func`` and ``bist``, bounded by ``set_max_delay`` and synchronized by
+       the host. They take the 20 ns budget only in ``shift``, where they carry scan data.
+     - sign-off timing in all three modes
+   * - DR-6
+     - With fetch and median gated off in pass-through there is no route from the banks to the output, and a direct
+       route from ``vid_in`` would move the output by 9 lines at every change of field kind.
+     - medium
+     - A pass-through reader in ``line_store`` at the same 10-line latency serves every original field, and only the
+       shown field is written.
+     - ``test=passthrough`` with the macro enable duty measured, ``test=edges`` alternating field kinds
+   * - DR-7
+     - If block row k arrived with lines 4k to 4k+3, row b+3 would overwrite row b-1 while lines 4b+2 and 4b+3 still
+       read it.
+     - medium
+     - The interface fixes vector arrival at lines 4k+2 to 4k+5 with the 10-line output latency.
+     - an assertion in ``vector_unit`` in every run
+   * - DR-8
+     - On a pan with vy = 0 and \|vx\| of 8 or more, the centre and zero-vector samples share one line's bank up to 16
+       words apart, and a two-word window per line misses on every pixel.
+     - medium
+     - Two tagged words for each candidate stream of each field.
+     - ``test=pan`` with ``FIGURE line_cycles``
+   * - DR-9
+     - A mode 0 slave that shifts MISO on the falling edge has 40 - 20 - 20 - 1.0 = -1.0 ns.
+     - medium
+     - MISO changes after the rising edge, and the first bit follows the fall of ``spi_cs_n``.
+     - every run's SPI master samples on the rising edge at 25 MHz; sign-off timing
+   * - DR-10
+     - The macro forbids access one cycle around an ``A_BIST_EN`` change, a March run takes several lines while input
+       keeps arriving, and after BIST the banks hold test patterns.
+     - medium
+     - BIST runs only while video processing is stopped and is refused otherwise. ``A_MEN`` is low for two cycles
+       around each change. Every shown field writes its own lines first.
+     - ``test=bist``
+   * - DR-11
+     - The size ceiling of 62,000 cells reads as twice the plan, and the band height estimate was optimistic.
+     - low
+     - Not changed. The ceiling allows for synthesis settings, the planned size stays 31,000 and ``CANDIDATES`` is set
+       to approach it. The die height is set from the trial synthesis at RTL freeze.
+     - the cell count at first synthesis in runs/
+   * - R-1
+     - If raising ``spi_cs_n`` cleared the SPI side's write toggle and held data, a write completed 5 ns before the
+       rise could be caught half-cleared by the core, and the toggle's return to 0 would look like a second write.
+     - high
+     - The SPI side's toggle, held address and held data are reset by ``rst_n`` alone. ``spi_cs_n`` resets only the
+       bit counter and shift register.
+     - ``test=reset_spi`` raises ``spi_cs_n`` 5 ns after the last SCLK fall and reads back two registers
+   * - R-2
+     - At-speed BIST of four 1024x64 banks together makes four accesses per cycle against about 0.6 in the interpolated
+       workload, and static IR is judged only on the workload.
+     - medium
+     - BIST tests one macro at a time, so it makes one access per cycle. A static IR run with BIST activity is still
+       to be made.
+     - ``test=bist``; the BIST IR run is listed as open
+   * - R-3
+     - In shift mode ``vid_prev`` feeds core-clock chains and ends at ``vid_out``, so timing those pins against the
+       video clocks gives no valid check between asynchronous clocks.
+     - high
+     - In shift mode each scan input and output is constrained against the clock of its own chain with the same
+       budget.
+     - sign-off timing in ``shift``
+   * - R-4
+     - A stopped ``vid_clk`` leaves the video flops in their old state and part of a line in the output buffer, so the
+       next field starts with old pixels.
+     - high
+     - A ``core_clk`` watchdog on a synchronized ``vid_clk`` toggle resets the video domain, the core pipeline and both
+       FIFO directions, and releases them after the clock returns.
+     - ``test=clock_stop``

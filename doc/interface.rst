@@ -211,7 +211,7 @@ significant bit first.
      - command: bit 7 = 1, bits 6:0 address
    * - 9 to 24
      - data bits 15 to 0 on ``spi_mosi``
-     - 8 turnaround bits, ``spi_miso`` = 0
+     - 16 turnaround bits, ``spi_miso`` = 0
    * - 25 to 40
      - ignored
      - data bits 15 to 0 on ``spi_miso``
@@ -292,7 +292,8 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes, and so do 
      - weight class c = (address - 0x10) / 4 holds candidates 4j to 4j+3 in bits 4i+3:4i of register 0x10 + 4c + j,
        candidate 4j+i
 
-``ENABLE`` lets einbeck process the fields that start while it is 1. Clearing it lets the current field finish.
+``ENABLE`` lets einbeck process the fields that start while it is 1. Clearing it lets the current field finish. While
+memory BIST runs, ``ENABLE`` acts as 0, so no field starts during a run.
 ``CORE_RESET`` and ``VIDEO_RESET`` hold the core or video domain in reset while they are 1. ``irq`` is high while
 ``IRQ_ENABLE`` is 1 and any bit 0 to 5 of ``STATUS`` is set. ``bist_done`` follows ``STATUS.BIST_DONE``.
 

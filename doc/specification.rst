@@ -36,8 +36,9 @@ clock. An active line holds 720 pixels of 4:2:2 video, 1440 bytes, or 180 words 
      - 1 pixel per 2 cycles
      - luma and chroma take alternate cycles in the sort network
    * - candidates
-     - 12 (8 to 16, even)
-     - the parameter ``CANDIDATES``, half from each field
+     - 10 (8 to 16, even)
+     - the parameter ``CANDIDATES``, half from each field, set from the first synthesis to come nearest to the planned
+       31,000 cells
    * - output buffer
      - 64 pixels of 16 bits
      - covers the 53-pixel deficit of a 2880-cycle line against a 2667-cycle active output
@@ -219,7 +220,9 @@ Fetch pipeline
 Each candidate stream of each field (centre line, line above, line below, zero-vector line) keeps a window of two
 tagged words. Read capture and the windows sit outside the freeze, so every word that a bank returns lands in its
 window while F0 and F1 hold. Candidates reach the sort network four conflict-free cycles after the vector is accepted,
-and their weights travel with them.
+or five in a steady stream, because F1 holds a pixel for a second cycle while the sort network takes the chroma of
+the one before. That second cycle also serves a second read of a bank at no cost. The weights travel with the
+candidates.
 
 Output buffer and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,15 +315,15 @@ bypassed, so ``rst_n`` reaches every flop.
      - everything, registers to their reset values
      - nothing
    * - ``CONTROL.CORE_RESET``
-     - the core pipeline: line store sequence, vector unit, fetch, sort network, output buffer, memory BIST, and both
-       FIFO directions
-     - registers, the SPI write crossing, the video domain
+     - the core pipeline: line store sequence, vector unit, fetch, sort network, output buffer, and both FIFO
+       directions
+     - registers, the SPI write crossing, memory BIST, the video domain
    * - ``CONTROL.VIDEO_RESET``
      - ``vid_in``, the video side of ``out_fmt``, and both FIFO directions
      - registers, the core pipeline apart from the FIFOs
    * - video clock lost
      - as both soft resets together, until the clock has run again for 16 toggles
-     - registers
+     - registers, memory BIST
    * - ``spi_cs_n`` high
      - the SPI bit counter and shift register
      - the held write, its toggle, and all registers
@@ -373,6 +376,9 @@ A request at any other time is refused and sets ``STATUS.BIST_REFUSED``. Every `
 around each change of ``A_BIST_EN``, as the macro datasheet requires. At the end ``STATUS.BIST_DONE`` is set, and
 ``STATUS.BIST_FAIL`` with ``BIST_RESULT`` if a macro failed. After BIST the line slots and vector rows hold test
 patterns, which no later field reads because every shown field writes its own lines first.
+
+Memory BIST is reset by ``rst_n`` alone, so it also runs while the video clock is stopped or a soft reset is held. A
+bank column's clock gate stays open while BIST holds the macros.
 
 Testing one macro at a time keeps the array current to one access per cycle, against about 0.6 accesses per cycle over
 eight banks in the interpolated workload.

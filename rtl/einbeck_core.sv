@@ -2,7 +2,7 @@
 module einbeck_core
   import einbeck_pkg::*;
 #(
-  parameter int CANDIDATES = 12
+  parameter int CANDIDATES = 10
 ) (
   input  logic       clk_core,
   input  logic       rst_n,
@@ -160,6 +160,7 @@ module einbeck_core
     .field_active (field_active),
     .line_start   (line_start),
     .line_y       (line_y),
+    .line_done    (line_done),
     .bank_read    (bank_read),
     .bank_addr    (bank_addr),
     .bank_busy    (bank_busy),
@@ -234,7 +235,6 @@ module einbeck_core
     .bank_addr     (bank_addr),
     .bank_busy     (bank_busy),
     .bank_rdata    (bank_rdata),
-    .bank_rvalid   (bank_rvalid),
     .out_space     (out_space),
     .cand_valid    (cand_valid),
     .cand_ready    (cand_ready),
@@ -319,7 +319,7 @@ module einbeck_core
 
   mbist u_mbist (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_por_n),
     .scan_en       (scan_en),
     .bist_start    (bist_start),
     .video_busy    (cfg_enable | field_active),

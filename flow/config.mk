@@ -1,0 +1,58 @@
+export DESIGN_NAME = einbeck
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+
+# DESIGN
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# Both corners are repaired, each with the macro and pad views of that corner.
+export CORNERS = slow fast
+
+# ABC would use input pads as buffers.
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+export OR_SEED = 1
+export NUM_CORES ?= 4
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+# ABC's area script gives faster logic on this kit than its speed script.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+include $(FLOW_BUILD)/plan/floorplan.mk
+export FLOORPLAN_PLAN = $(FLOW_BUILD)/plan/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pad.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pad_straps.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05

@@ -1,0 +1,184 @@
+// Line store: eight bank columns, the line sequence and the pass-through reader.
+module line_store
+  import einbeck_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     in_valid,
+  output logic                     in_ready,
+  input  logic [IN_ENTRY_BITS-1:0] in_entry,
+  input  logic [8:0]               cfg_lines,
+  output logic                     field_start,
+  output logic [8:0]               field_lines,
+  output logic                     field_interp,
+  output logic                     field_active,
+  output logic                     line_start,
+  output logic [8:0]               line_y,
+  input  logic                     line_done,
+  input  logic [BANKS-1:0]         bank_read,
+  input  logic [BANKS-1:0][9:0]    bank_addr,
+  output logic [BANKS-1:0]         bank_busy,
+  output logic [BANKS-1:0][63:0]   bank_rdata,
+  output logic [BANKS-1:0]         bank_rvalid,
+  input  logic                     out_space,
+  output logic                     orig_valid,
+  output logic [15:0]              orig_pixel,
+  input  logic                     bist_enable,
+  input  logic                     bist_hold,
+  input  logic [BANKS-1:0]         bist_men,
+  input  logic                     bist_wen,
+  input  logic                     bist_ren,
+  input  logic [9:0]               bist_addr,
+  input  logic [63:0]              bist_din
+);
+
+  // INPUT ENTRY
+  logic [1:0]  entry_kind;
+  logic [9:0]  entry_line;
+  logic [7:0]  entry_word;
+  logic [63:0] entry_prev;
+  logic [63:0] entry_next;
+  logic        take_field;
+  logic        take_line;
+  logic        take_word;
+  logic        field_ok;
+
+  assign entry_kind = in_entry[147:146];
+  assign entry_line = in_entry[145:136];
+  assign entry_word = in_entry[135:128];
+  assign entry_prev = in_entry[127:64];
+  assign entry_next = in_entry[63:0];
+
+  // A full write buffer announces its forced write on bank_busy, and the input waits for that cycle.
+  assign in_ready = !(|bank_busy);
+  assign take_field = in_valid && in_ready && (entry_kind == ENTRY_FIELD);
+  assign take_line = in_valid && in_ready && (entry_kind == ENTRY_LINE);
+  assign take_word = in_valid && in_ready && (entry_kind == ENTRY_WORD);
+
+  // A field that starts while memory BIST holds the banks is not processed.
+  assign field_ok = entry_prev[2] && !bist_hold;
+
+  // FIELD STATE
+  logic show_next;
+  logic running;                       // lines of the current field are started and written
+  logic last_started;
+  logic reader_finished;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_start <= 1'b0;
+      field_lines <= 9'(MAX_LINES);
+      field_interp <= 1'b0;
+      show_next <= 1'b0;
+      running <= 1'b0;
+    end else begin
+      field_start <= take_field && field_ok;
+      if (take_field) begin
+        running <= field_ok;
+      end
+      if (take_field && field_ok) begin
+        field_lines <= cfg_lines;
+        field_interp <= entry_prev[0];
+        show_next <= entry_prev[1];
+      end
+    end
+  end
+
+  // LINE SEQUENCE
+  // Output line y starts at the line entry of input line y + 9, when its deepest candidate line is stored.
+  logic start_now;
+  logic last_now;
+
+  assign start_now = take_line && running && (entry_line >= 10'd9) && (entry_line <= 10'(field_lines) + 10'd8);
+  assign last_now = entry_line == 10'(field_lines) + 10'd8;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_start <= 1'b0;
+      line_y <= '0;
+    end else begin
+      line_start <= start_now;
+      if (start_now) begin
+        line_y <= 9'(entry_line - 10'd9);
+      end
+    end
+  end
+
+  // A field stays active until its last output line is produced. The next field entry ends it in any case, so a
+  // field cut short by a video reset does not hold off memory BIST.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_active <= 1'b0;
+      last_started <= 1'b0;
+    end else if (take_field) begin
+      field_active <= field_ok;
+      last_started <= 1'b0;
+    end else if (start_now && last_now) begin
+      last_started <= 1'b1;
+    end else if (last_started && (field_interp ? line_done : reader_finished)) begin
+      field_active <= 1'b0;
+      last_started <= 1'b0;
+    end
+  end
+
+  // FIELD WRITES
+  // Input line n goes to bank n mod 4 of each field, slot (n / 4) mod 5. An original field writes only the shown
+  // stream.
+  logic [9:0]       write_addr;
+  logic [BANKS-1:0] write;
+  logic [1:0][63:0] write_data;        // previous-field word, next-field word
+
+  assign write_data = {entry_next, entry_prev};
+
+  assign write_addr = 10'(WORDS * (int'(entry_line[8:2]) % SLOTS)) + 10'(entry_word);
+
+  assign write[3:0] = {3'b000, take_word && running && (field_interp || !show_next)} << entry_line[1:0];
+  assign write[7:4] = {3'b000, take_word && running && (field_interp || show_next)} << entry_line[1:0];
+
+  // PASS-THROUGH READER
+  logic [BANKS-1:0] reader_read;
+  logic [9:0]       reader_addr;
+
+  line_reader u_reader (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (line_start && !field_interp),
+    .line      (line_y),
+    .show_next (show_next),
+    .out_space (out_space),
+    .bank_busy (bank_busy),
+    .bank_rdata(bank_rdata),
+    .read      (reader_read),
+    .read_addr (reader_addr),
+    .finished  (reader_finished),
+    .orig_valid(orig_valid),
+    .orig_pixel(orig_pixel)
+  );
+
+  // BANK COLUMNS
+  // Fetch and the pass-through reader never read in the same field, so their requests are merged here.
+  for (genvar j = 0; j < BANKS; j++) begin : gen_column
+    bank_column u_column (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .read       (bank_read[j] || reader_read[j]),
+      .read_addr  (reader_read[j] ? reader_addr : bank_addr[j]),
+      .write      (write[j]),
+      .write_addr (write_addr),
+      .write_data (write_data[j / 4]),
+      .busy       (bank_busy[j]),
+      .rdata      (bank_rdata[j]),
+      .rvalid     (bank_rvalid[j]),
+      .bist_enable(bist_enable),
+      .bist_hold  (bist_hold),
+      .bist_men   (bist_men[j]),
+      .bist_wen   (bist_wen),
+      .bist_ren   (bist_ren),
+      .bist_addr  (bist_addr),
+      .bist_din   (bist_din)
+    );
+  end
+
+endmodule

@@ -1,0 +1,233 @@
+// Output buffer into the video domain and the BT.656 output encoder.
+module out_fmt
+  import einbeck_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        interp_valid,
+  input  logic [15:0] interp_pixel,
+  input  logic        orig_valid,
+  input  logic [15:0] orig_pixel,
+  output logic        out_space,
+  output logic        underflow_event,
+  input  logic [2:0]  timing_kind,
+  input  logic        timing_h,
+  input  logic        timing_v,
+  input  logic        timing_f,
+  input  logic        field_valid,
+  output logic        out_active,
+  output logic [7:0]  vid_out
+);
+
+  localparam logic [2:0] KIND_ACTIVE = 3'd1;
+  localparam logic [2:0] KIND_CODE = 3'd2;       // FF, then 00 and 00 as 3 and 4
+  localparam logic [2:0] KIND_XY = 3'd5;
+
+  // Sixteen pixels may still arrive after out_space falls. The free count lags a push by one cycle, and that push
+  // is taken off before the comparison.
+  localparam int SPACE_FREE = 17;
+
+  // CORE SIDE
+  logic        pixel_valid;
+  logic [15:0] pixel;
+  logic        push;
+  logic        buffer_ready;
+  logic        buffer_wr_active;
+  logic [6:0]  buffer_free;
+
+  assign pixel_valid = interp_valid | orig_valid;
+  assign pixel = interp_valid ? interp_pixel : orig_pixel;
+  assign push = pixel_valid & buffer_ready;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      out_space <= 1'b0;
+    end else begin
+      out_space <= buffer_free - {6'd0, push} >= 7'(SPACE_FREE);
+    end
+  end
+
+  // CHECKS
+  always @(posedge core_clk) begin
+    single_producer: assert (!(interp_valid & orig_valid & buffer_wr_active));
+    buffer_overflow: assert (!(pixel_valid & buffer_wr_active & !buffer_ready));
+  end
+
+  // OUTPUT BUFFER
+  logic        buffer_valid;
+  logic        buffer_pop;
+  logic [15:0] buffer_pixel;
+
+  cdc_fifo #(
+    .WIDTH(16),
+    .DEPTH(OUT_DEPTH)
+  ) u_buffer (
+    .test_mode(test_mode),
+    .scan_en  (scan_en),
+    .wr_clk   (core_clk),
+    .wr_rst_n (core_rst_n),
+    .wr_valid (pixel_valid),
+    .wr_ready (buffer_ready),
+    .wr_data  (pixel),
+    .wr_active(buffer_wr_active),
+    .wr_free  (buffer_free),
+    .rd_clk   (clk),
+    .rd_rst_n (rst_n),
+    .rd_valid (buffer_valid),
+    .rd_ready (buffer_pop),
+    .rd_data  (buffer_pixel),
+    .rd_active(out_active)
+  );
+
+  // LINE HISTORY
+  // V and F of the last ten input lines, newest in bit 0. Lines before a reset count as blanking of field 0.
+  logic       sav;
+  logic [9:0] history_v;
+  logic [9:0] history_f;
+  logic       line_v;                            // V and F of the output line, from ten lines back
+  logic       line_f;
+
+  assign sav = (timing_kind == KIND_XY) & !timing_h;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_v <= '1;
+      history_f <= '0;
+      line_v <= 1'b1;
+      line_f <= 1'b0;
+    end else if (sav) begin
+      history_v <= {history_v[8:0], timing_v};
+      history_f <= {history_f[8:0], timing_f};
+      line_v <= history_v[9];
+      line_f <= history_f[9];
+    end
+  end
+
+  // PIXEL SELECTION
+  // Pixels are taken only in the active bytes of output lines with V = 0 in a valid field. Active bytes of any
+  // other line drop what the buffer holds, which clears pixels left by a reset before the next field needs it.
+  logic       byte_odd;                          // second byte of a pair: Y, or 10 in blanking
+  logic       pixel_line;
+  logic       pixel_due;
+  logic       underflow;
+  logic       underflow_toggle;
+  logic [7:0] y_hold;
+  logic       pixel_taken;                       // y_hold holds a pixel, else the pair underflowed
+
+  assign pixel_line = !line_v & field_valid & out_active;
+  assign pixel_due = (timing_kind == KIND_ACTIVE) & pixel_line & !byte_odd;
+  assign underflow = pixel_due & !buffer_valid;
+  assign buffer_pop = buffer_valid & (pixel_due | (timing_kind == KIND_ACTIVE) & !pixel_line);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_odd <= 1'b0;
+    end else begin
+      byte_odd <= (timing_kind < KIND_CODE) & !byte_odd;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_hold <= '0;
+      pixel_taken <= 1'b0;
+    end else if (pixel_due) begin
+      y_hold <= buffer_pixel[7:0];
+      pixel_taken <= buffer_valid;
+    end
+  end
+
+  // OUTPUT BYTE
+  logic       code_v;
+  logic       code_f;
+  logic [7:0] xy;
+  logic [7:0] blank;
+  logic [7:0] out_next;
+
+  assign code_v = timing_h ? line_v : history_v[9];
+  assign code_f = timing_h ? line_f : history_f[9];
+  assign xy = {1'b1, code_f, code_v, timing_h, code_v ^ timing_h, code_f ^ timing_h, code_f ^ code_v,
+                    code_f ^ code_v ^ timing_h};
+  assign blank = byte_odd ? 8'h10 : 8'h80;
+
+  always_comb begin
+    case (timing_kind)
+      KIND_CODE: out_next = 8'hFF;
+      KIND_CODE + 3'd1: out_next = 8'h00;
+      KIND_CODE + 3'd2: out_next = 8'h00;
+      KIND_XY: out_next = xy;
+      KIND_ACTIVE: begin
+        if (pixel_due & buffer_valid) begin
+          out_next = buffer_pixel[15:8];
+        end else if (pixel_line & byte_odd & pixel_taken) begin
+          out_next = y_hold;
+        end else begin
+          out_next = blank;
+        end
+      end
+      default: out_next = blank;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vid_out <= 8'h10;
+    end else begin
+      vid_out <= out_next;
+    end
+  end
+
+  // UNDERFLOW REPORT
+  // The toggle and its receiver are both cleared by either domain's reset, so a reset never leaves them apart
+  // and never reads as an event.
+  logic toggle_rst_n;
+  logic receiver_rst_n;
+  logic underflow_seen;
+  logic underflow_last;
+
+  reset_sync u_toggle_reset (
+    .clk        (clk),
+    .async_rst_n(rst_n & core_rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (toggle_rst_n)
+  );
+
+  reset_sync u_receiver_reset (
+    .clk        (core_clk),
+    .async_rst_n(core_rst_n & rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (core_rst_n),
+    .rst_n      (receiver_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge toggle_rst_n) begin
+    if (!toggle_rst_n) begin
+      underflow_toggle <= 1'b0;
+    end else begin
+      underflow_toggle <= underflow_toggle ^ underflow;
+    end
+  end
+
+  sync_bit u_underflow_sync (
+    .clk     (core_clk),
+    .rst_n   (receiver_rst_n),
+    .async_in(underflow_toggle),
+    .sync_out(underflow_seen)
+  );
+
+  always_ff @(posedge core_clk or negedge receiver_rst_n) begin
+    if (!receiver_rst_n) begin
+      underflow_last <= 1'b0;
+      underflow_event <= 1'b0;
+    end else begin
+      underflow_last <= underflow_seen;
+      underflow_event <= underflow_seen ^ underflow_last;
+    end
+  end
+
+endmodule

@@ -1,0 +1,62 @@
+include = "signoff/einbeck.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+results = "build/flow/orfs/results/ihp-sg13g2/einbeck/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# CORNERS
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# PAD OUTPUTS
+[[timing.macro_pin]]
+name = ["gen_vid_out*u_out/pad", "u_vid_clk_o/pad", "u_spi_miso/pad", "u_irq/pad", "u_bist_done/pad"]
+reason = "the 10 pF board load lies above the output pads' Liberty limit of 2.1 pF but within their delay tables, which reach 15 pF"
+
+# POWER
+# Each rail is fed at the pad end of the straps that join the core ring to its six pads. The points follow the
+# pad positions of flow/floorplan.py for the 1900 um die.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 283.5, 491.0], ["TopMetal2", 283.5, 720.0], ["TopMetal2", 532.0, 1616.5],
+               ["TopMetal2", 2232.0, 1616.5], ["TopMetal2", 3756.5, 491.0], ["TopMetal2", 3756.5, 720.0]]
+sources.VSS = [["TopMetal2", 302.0, 377.0], ["TopMetal2", 302.0, 606.0], ["TopMetal1", 957.0, 1598.0],
+               ["TopMetal1", 2655.0, 1598.0], ["TopMetal2", 3738.0, 377.0], ["TopMetal2", 3738.0, 606.0]]

@@ -269,6 +269,7 @@ module einbeck_core
     .core_rst_n         (core_rst_n),
     .clk                (vid_clk),
     .rst_n              (vid_rst_n),
+    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .interp_valid       (interp_valid),
     .interp_pixel       (interp_pixel),

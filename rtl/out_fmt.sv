@@ -83,27 +83,38 @@ module out_fmt
     .rd_active(out_active)
   );
 
-  // LINE HISTORY
-  // V and F of the last ten input lines, newest in bit 0. Lines before a reset count as blanking of field 0.
-  logic       sav;
-  logic [9:0] history_v;
-  logic [9:0] history_f;
-  logic       line_v;                            // V and F of the output line, from ten lines back
-  logic       line_f;
+  // CODE HISTORY
+  // V and F of the last ten SAVs and the last ten EAVs, newest in bit 0, so that each output code repeats the same
+  // code of ten lines before. An EAV can differ from the SAV before it, because it already carries the next line's
+  // V. Codes before a reset count as blanking of field 0.
+  logic       xy_byte;
+  logic [9:0] sav_v;
+  logic [9:0] sav_f;
+  logic [9:0] eav_v;
+  logic [9:0] eav_f;
+  logic       line_v;                            // V of the output line, from the SAV ten lines back
 
-  assign sav = (timing_kind == KIND_XY) & !timing_h;
+  assign xy_byte = timing_kind == KIND_XY;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      history_v <= '1;
-      history_f <= '0;
+      sav_v <= '1;
+      sav_f <= '0;
       line_v <= 1'b1;
-      line_f <= 1'b0;
-    end else if (sav) begin
-      history_v <= {history_v[8:0], timing_v};
-      history_f <= {history_f[8:0], timing_f};
-      line_v <= history_v[9];
-      line_f <= history_f[9];
+    end else if (xy_byte & !timing_h) begin
+      sav_v <= {sav_v[8:0], timing_v};
+      sav_f <= {sav_f[8:0], timing_f};
+      line_v <= sav_v[9];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eav_v <= '1;
+      eav_f <= '0;
+    end else if (xy_byte & timing_h) begin
+      eav_v <= {eav_v[8:0], timing_v};
+      eav_f <= {eav_f[8:0], timing_f};
     end
   end
 
@@ -148,8 +159,8 @@ module out_fmt
   logic [7:0] blank;
   logic [7:0] out_next;
 
-  assign code_v = timing_h ? line_v : history_v[9];
-  assign code_f = timing_h ? line_f : history_f[9];
+  assign code_v = timing_h ? eav_v[9] : sav_v[9];
+  assign code_f = timing_h ? eav_f[9] : sav_f[9];
   assign xy = {1'b1, code_f, code_v, timing_h, code_v ^ timing_h, code_f ^ timing_h, code_f ^ code_v,
                     code_f ^ code_v ^ timing_h};
   assign blank = byte_odd ? 8'h10 : 8'h80;

@@ -209,7 +209,11 @@ module vid_in
     if (!rst_n) begin
       prev_pack <= '0;
     end else if (capture & use_prev & !word_push) begin
-      prev_pack[position[2:0]*8 +: 8] <= current;
+      for (int b = 0; b < 7; b++) begin
+        if (position[2:0] == 3'(b)) begin
+          prev_pack[b * 8 +: 8] <= current;
+        end
+      end
     end
   end
 
@@ -217,7 +221,11 @@ module vid_in
     if (!rst_n) begin
       next_pack <= '0;
     end else if (capture & use_next & !word_push) begin
-      next_pack[position[2:0]*8 +: 8] <= next_delay[2];
+      for (int b = 0; b < 7; b++) begin
+        if (position[2:0] == 3'(b)) begin
+          next_pack[b * 8 +: 8] <= next_delay[2];
+        end
+      end
     end
   end
 

@@ -1110,7 +1110,7 @@ module einbeck_tb;
     int shown_fields;
     logic [15:0] value;
     read_register(STATUS, value);
-    if (value & UNDERFLOW) fail("STATUS.UNDERFLOW is set: the output buffer ran empty at an active pixel");
+    if ((value & UNDERFLOW) != 16'h0000) fail("STATUS.UNDERFLOW is set: the output buffer ran empty at an active pixel");
     if (value != 16'h0000) fail($sformatf("end of run: STATUS reads %h, expected 0000", value));
     expect_register(ID, 16'hEB00 + 16'(candidates), 16'hFFFF, "ID against CANDIDATES of the case");
     if (!delay_valid) fail("no timing code was seen on vid_out");

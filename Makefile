@@ -11,6 +11,7 @@ THREADS ?= 8
 all: place
 
 include flow/flow.mk
+include scripts/metrics.mk
 
 # VERIFICATION
 cases:
@@ -30,3 +31,18 @@ early: place
 
 test:
 	bash scripts/ci_test.sh
+
+# FLOW CHECKS
+FLOW_LIBS = $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: flow-checks
+flow-checks: place
+	for mode in func shift bist; do \
+		echo "flow checks, mode $$mode"; \
+		ODB=$(FLOW_RESULTS)/3_place.odb SDC=constraints/$$mode.sdc LIBS="$(FLOW_LIBS)" \
+		LOGS=$(FLOW_ABS)/orfs/logs/ihp-sg13g2/einbeck/base \
+		openroad -exit -no_splash -no_init scripts/flow_checks.tcl || exit 1; \
+	done

@@ -382,3 +382,77 @@ bank column's clock gate stays open while BIST holds the macros.
 
 Testing one macro at a time keeps the array current to one access per cycle, against about 0.6 accesses per cycle over
 eight banks in the interpolated workload.
+
+Floorplan
+---------
+
+The die is a rectangle whose width is set by the south pad row. Pad cells are 80 um wide and 180 um deep, with the
+70 um bond pad and the 70 um seal ring offset outside them, so a pad row starts 320 um from the die edge. The 40 south
+pads at an 85 um pitch make the die 2 x 320 + 40 x 85 = 4040 um wide. The core starts 35 um inside the pad rows,
+which leaves room for the core ring, and is 3329.28 um wide.
+
+The die height follows from 53% utilization outside macros and halos. The first estimate was 1900 um, which gives a
+core of 3329.28 x 1186.92 um and 1.664 mm2 outside macros and halos, room for 0.882 mm2 of cells. The outline is fixed
+at RTL freeze from the placed cell area (``flow/floorplan.py`` computes it in 10 um steps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pads, in order
+   * - south, west to east
+     - ``vid_phase[1:0]``, ``vid_vec[7:0]``, ``vid_clk_i``, ``vid_prev[7:0]``, ``vid_next[7:0]``, IOVDD, IOVSS,
+       ``vid_out[7:4]``, ``vid_clk_o``, ``vid_out[3:0]``, IOVSS, IOVDD
+   * - west, south to north
+     - VSS, VDD, VSS, VDD, ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``, ``irq``, IOVSS, IOVDD
+   * - east, south to north
+     - VSS, VDD, VSS, VDD, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``bist_done``, IOVSS, IOVDD
+   * - north, west to east
+     - VDD, VSS, IOVDD, IOVSS, VDD, VSS, IOVSS, IOVDD
+
+The south edge carries the 36 video pads in the companion chip's ball order with two I/O supply pairs among the
+outputs, and no core supply. The core supply pads of the west and east edges sit nearest the south corners, because
+the south macro row is farthest from any other core pad.
+
+The macros form two rows of four 784.48 x 336.46 um banks. P0 to P3 lie along the core's north edge in R0 with their
+pins facing south, and N0 to N3 along the south edge in MX with their pins facing north, so column j holds P_j above
+N_j. The south row leaves three 50 um channels between its macros for the video pad wires, which cross it on Metal2
+and Metal4. The north row keeps the same columns. Each pin edge has a 20 um halo, and the read-data registers sit
+within 25 um of ``A_DOUT``. The logic band between the rows holds the bank columns under each macro's pin edge, fetch
+and the sort network at the centre, the vector store (236.8 x 191.34 um) at the west end and the SPI, register and BIST
+logic towards the east end.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The core ring (two 10 um rings on TopMetal1 and TopMetal2) is fed only at the core
+supply pads. TopMetal1 and TopMetal2 straps of 4 um at a 75.6 um pitch cover the core, and the Metal1 rails of the
+rows join TopMetal1. The TopMetal2 straps over the south macro row run the full core width from the west ring to the
+east ring. Metal5 straps of 2 um at a 40 um pitch cross each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``) and join TopMetal1 above.
+
+The static IR budget is 2% of the supply on each core rail at 1.25 times the interpolated workload's power, which is
+1.6% at the workload's own power. The drop is judged with the supply fed only at the pads. The largest drop is expected
+at the south macro row, because the south edge has no core pads.
+
+Power scenarios
+---------------
+
+Three workloads of the testbench give the activity on the final netlist: interpolated fields (``test=workload``, full
+load), original-field pass-through (``test=passthrough``) and idle (``test=idle``: configured, ``ENABLE`` set, no
+field starting). The budgets are set against full load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - budget
+   * - idle
+     - standard-cell power at most 15% of full load's
+   * - pass-through
+     - standard-cell power and total core power each at most 45% of full load's
+   * - pass-through, each line-buffer macro
+     - ``A_MEN`` high on under 5% of core cycles
+
+In pass-through ``fetch``, ``vector_unit`` and ``median`` are gated off and only the banks of the shown field are
+enabled, each for 180 writes and 180 reads per four lines (2.8% of its cycles). In idle every unit gate is closed.

@@ -9,9 +9,13 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic stage_rst_n;
 
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
+  // In test mode the stages take the pad reset, because their own reset may come from a scan flop
+  assign stage_rst_n = test_mode ? test_rst_n : async_rst_n;
+
+  always_ff @(posedge clk or negedge stage_rst_n) begin
+    if (!stage_rst_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin

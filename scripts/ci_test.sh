@@ -24,6 +24,7 @@ step() {
     failures+=("$name")
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
     tail -20 "$LOGS/$name.log" | sed 's/^/    /'
+    return 1
   fi
 }
 
@@ -39,11 +40,16 @@ step signoff-function signoff run signoff/einbeck.toml --only lock,design,bench,
   --out build/signoff/ci-function
 
 # FLOW THROUGH PLACEMENT
-step flow wait "$flow_pid"
+step flow wait "$flow_pid" || tail -30 "$LOGS/flow.log"
 step flow-checks make flow-checks
 step early make flow-early
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-fails
+step scan-shift make scan-check
+step scan-shift-bad-input make scan-check-fails
 
-echo "ci: $passed passed, $failed failed${failures:+ (${failures[*]})}"
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0

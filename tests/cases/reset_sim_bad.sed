@@ -1,0 +1,2 @@
+# The STATUS register loses its reset, so bist_done is unknown after reset.
+/^ *status <= '0;$/d

@@ -45,8 +45,17 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# SCAN
+# Flops take their scan twins before the power grid, and the chains are stitched after global placement.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAIN_REPORT = $(FLOW_BUILD)/scan/chains.json
+export SCAN_CHAIN_COUNT = 10
+
 # PLACEMENT
 export DONT_BUFFER_PORTS = 1
+# Cells that repair adds during placement get their supply pins here, so the placed database is complete.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
@@ -56,3 +65,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+# The SRAM clock pins leave the tree builder's macro tree and join the register tree after it (flow/pre_cts.tcl).
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/macro_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Decap cells placed after routing break the Metal1 spacing rule, so the rows are closed with plain fill cells.
+# These carry Activ and GatPoly, which the chip's density rules need.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# FINISH
+# The seal ring and every kind of fill are added to the streamed GDS by flow/chip_gds.py, so the routed database
+# holds none.
+export USE_FILL = 0

@@ -13,8 +13,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_SYNTH_INPUTS = $(DESIGN_JSON) $(FLOW_RTL) flow/config.mk flow/synth.tcl constraints/flow.sdc constraints/einbeck.sdc
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/pad.tcl flow/macro_place.tcl flow/pdn.tcl flow/pad_straps.tcl \
-	flow/make_tracks.tcl flow/fastroute.tcl constraints/flow.sdc constraints/einbeck.sdc
-FLOW_PLACE_INPUTS = flow/config.mk flow/fastroute.tcl
+	flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl constraints/flow.sdc constraints/einbeck.sdc
+FLOW_PLACE_INPUTS = flow/config.mk flow/fastroute.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl
 
 # A stage runs again only when the content of its inputs, its settings or the stage before it has changed.
 # $(1) stage, $(2) input files, $(3) stage before, $(4) database, $(5) commands
@@ -29,7 +29,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place flow-plan check-floorplan check-floorplan-fails flow-early
+.PHONY: synth floorplan place flow-plan check-floorplan check-floorplan-fails flow-early scan-check scan-check-fails
 
 flow-plan:
 	python3 flow/floorplan.py --out $(FLOW_ABS)/plan $(if $(FLOW_CELL_AREA),--cell-area $(FLOW_CELL_AREA))
@@ -49,7 +49,7 @@ place: floorplan
 
 # FLOORPLAN CHECK
 FLOW_CHECK = openroad -python -exit -no_splash scripts/check_floorplan.py --plan $(FLOW_ABS)/plan/floorplan.json \
-	--odb $(PLACED_ODB)
+	--odb $(PLACED_ODB) --chains $(FLOW_ABS)/scan/chains.json
 
 check-floorplan: place
 	$(FLOW_CHECK) --settings flow/config.mk
@@ -63,6 +63,53 @@ check-floorplan-fails: place
 		|| { cat $(FLOW_ABS)/check_floorplan_bad.log; echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan fails on tests/cases/check_floorplan_bad.mk as it should"
 
+# SCAN SHIFT
+SCAN_SHIFT = python3 scripts/scan_shift.py --odb $(PLACED_ODB) --chains $(FLOW_ABS)/scan/chains.json \
+	--threads $(FLOW_THREADS)
+
+scan-check: place
+	$(SCAN_SHIFT) --work $(FLOW_ABS)/scan/shift
+
+# A copy of the netlist with one chain cut must fail on that chain alone.
+scan-check-fails: place
+	@! $(SCAN_SHIFT) --work $(FLOW_ABS)/scan/shift_cut --cut core_3 > $(FLOW_ABS)/scan/shift_cut.log 2>&1 \
+		|| { cat $(FLOW_ABS)/scan/shift_cut.log; echo "the scan shift passed a cut chain"; exit 1; }
+	@grep -q "^FAIL scan chain core_3:" $(FLOW_ABS)/scan/shift_cut.log \
+		&& test $$(grep -c "^FAIL scan chain" $(FLOW_ABS)/scan/shift_cut.log) -eq 1 \
+		|| { cat $(FLOW_ABS)/scan/shift_cut.log; echo "the scan shift failed for another reason"; exit 1; }
+	@echo "the scan shift fails on chain core_3 cut in a copy of the netlist, as it should"
+
 # EARLY SIGN-OFF
 flow-early: place
 	signoff run signoff/einbeck.toml --early $(PLACED_ODB) --out $(FLOW_ABS)/early
+
+# CLOCK TREE, ROUTING AND FINISH
+FLOW_CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/flow.sdc constraints/einbeck.sdc
+FLOW_GRT_INPUTS = flow/config.mk flow/fastroute.tcl flow/macro_antennas.tcl
+FLOW_ROUTE_INPUTS = flow/config.mk
+FLOW_FINISH_INPUTS = flow/config.mk
+CHIP_GDS := $(FLOW_RESULTS)/einbeck.gds
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+.PHONY: cts grt route finish gds
+
+cts: place
+	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),place,$(FLOW_RESULTS)/4_cts.odb,\
+		$(FLOW_ORFS) do-cts)
+
+grt: cts
+	$(call flow_stage,grt,$(FLOW_GRT_INPUTS),cts,$(FLOW_RESULTS)/5_1_grt.odb,\
+		$(FLOW_ORFS) do-grt)
+
+route: grt
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),grt,$(FLOW_RESULTS)/5_route.odb,\
+		$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+finish: route
+	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),route,$(FLOW_RESULTS)/6_final.gds,\
+		$(FLOW_ORFS) do-finish && $(FLOW_ORFS) do-gds)
+
+gds: finish
+	$(call flow_stage,gds,flow/chip_gds.py,finish,$(CHIP_GDS),\
+		$(KLAYOUT_KIT) -r flow/chip_gds.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(CHIP_GDS) \
+		-rd plan=$(FLOW_ABS)/plan/floorplan.json)

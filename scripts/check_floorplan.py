@@ -43,6 +43,8 @@ PIN_HALO_UM = 20.0
 UTILIZATION_PCT = 53.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_INPUTS = expand("vid_prev[7:0]", "vid_vec[0]", "vid_vec[1]")
+# A synchronizer's two stages stay together in a chain, so chains of one clock may differ by two flops.
+CHAIN_SPREAD = 2
 
 TOLERANCE_UM = 0.01
 
@@ -301,7 +303,69 @@ def driver(net):
     return None
 
 
-def check_scan(report, settings, block):
+def source(net, hops=16):
+    """The output that drives a net through buffers and delay cells, or the port behind an input pad."""
+    while net and hops > 0:
+        output = driver(net)
+        if output is None:
+            ports = [port.getName() for port in net.getBTerms()]
+            return ports[0] if ports else None
+        owner = output.getInst()
+        if owner.getMaster().isPad():
+            pad = owner.findITerm("pad").getNet()
+            ports = [port.getName() for port in pad.getBTerms()] if pad else []
+            return ports[0] if ports else plain(owner.getName())
+        inputs = [iterm for iterm in owner.getITerms() if iterm.isInputSignal()]
+        if len(inputs) != 1 or owner.findITerm("SCD"):
+            return output
+        net = inputs[0].getNet()
+        hops -= 1
+    return None
+
+
+def clock_port(net, hops=64):
+    """The pad port of a flop's clock, traced back through buffers and clock gates."""
+    while net and hops > 0:
+        found = source(net)
+        if found is None or isinstance(found, str):
+            return found
+        owner = found.getInst()
+        if owner.findITerm("GCLK") and found.getMTerm().getName() == "GCLK":
+            net = owner.findITerm("CLK").getNet()
+            hops -= 1
+            continue
+        return plain(owner.getName())
+    return None
+
+
+def reaches_port(net, port, hops=16):
+    """Whether a net drives the pad of an output port through buffers and at most one select gate."""
+    frontier = [(net, hops, 0)]
+    while frontier:
+        net, left, gates = frontier.pop()
+        if net is None or left == 0:
+            continue
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            owner = iterm.getInst()
+            if owner.getMaster().isPad():
+                pad = owner.findITerm("pad").getNet()
+                if pad and port in [bterm.getName() for bterm in pad.getBTerms()]:
+                    return True
+                continue
+            if owner.findITerm("SCD"):
+                continue
+            inputs = [other for other in owner.getITerms() if other.isInputSignal()]
+            through = gates + (len(inputs) > 1)
+            if through > 1:
+                continue
+            outputs = [out for out in owner.getITerms() if out.isOutputSignal()]
+            frontier += [(out.getNet(), left - 1, through) for out in outputs]
+    return False
+
+
+def check_scan(report, settings, block, chains_path):
     target = settings.get("SCAN_CHAIN_COUNT")
     scan_flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") and inst.findITerm("SCE")]
     if target is None:
@@ -312,34 +376,79 @@ def check_scan(report, settings, block):
         report.item("scan chains", False, f"SCAN_CHAIN_COUNT {target} is no number")
         return
 
+    # Chains as the database holds them, whatever the report says.
     starts = []
     for inst in scan_flops:
-        net = inst.findITerm("SCD").getNet()
-        hops = 0
-        while net and hops < 16:
-            source = driver(net)
-            if source is None:
-                ports = [port.getName() for port in net.getBTerms()]
-                starts.append(ports[0] if ports else "an undriven net")
-                break
-            owner = source.getInst()
-            if owner.findITerm("SCD"):
-                break
-            if owner.getMaster().isPad():
-                pad = owner.findITerm("pad").getNet()
-                ports = [port.getName() for port in pad.getBTerms()] if pad else []
-                starts.append(ports[0] if ports else plain(owner.getName()))
-                break
-            inputs = [iterm for iterm in owner.getITerms() if iterm.isInputSignal()]
-            if len(inputs) != 1:
-                starts.append(plain(owner.getName()))
-                break
-            net = inputs[0].getNet()
-            hops += 1
+        found = source(inst.findITerm("SCD").getNet())
+        if found is None:
+            starts.append("an undriven net")
+        elif isinstance(found, str):
+            starts.append(found)
+        elif not found.getInst().findITerm("SCD"):
+            starts.append(plain(found.getInst().getName()))
     wrong = sorted(set(starts) - set(SCAN_INPUTS))
     good = len(starts) == int(target) and not wrong
     report.item("scan chains", good, f"{len(starts)} chains from {len(scan_flops)} scan flops, {target} wanted"
                 + (f", starting at {', '.join(wrong[:5])}" if wrong else ""))
+
+    # CHAIN REPORT
+    try:
+        chains = json.load(open(chains_path))["chains"]
+    except (OSError, ValueError, KeyError) as error:
+        report.item("scan chain report", False, f"{chains_path} can't be read: {error}")
+        return
+    report.item("scan chain report", len(chains) == int(target), f"{len(chains)} chains in {chains_path}")
+
+    listed = {}
+    for chain in chains:
+        flops = [block.findInst(name) for name in chain["flops"]]
+        missing = [name for name, inst in zip(chain["flops"], flops) if inst is None]
+        if missing or not flops:
+            report.item(f"scan chain {chain['name']}", False, f"{len(missing)} of its flops are not in the database, "
+                        f"such as {plain(missing[0]) if missing else 'any'}")
+            continue
+        for inst in flops:
+            listed[inst.getName()] = listed.get(inst.getName(), 0) + 1
+
+        breaks = []
+        if source(flops[0].findITerm("SCD").getNet()) != chain["scan_in"]:
+            breaks.append(f"flop 1 does not take {chain['scan_in']}")
+        for position, (before, inst) in enumerate(zip(flops, flops[1:]), 2):
+            found = source(inst.findITerm("SCD").getNet())
+            if isinstance(found, str) or found is None or found.getInst().getName() != before.getName():
+                breaks.append(f"flop {position} does not take flop {position - 1}")
+        if not reaches_port(flops[-1].findITerm("Q").getNet(), chain["scan_out"]):
+            breaks.append(f"the last flop does not reach {chain['scan_out']}")
+        clocks = {clock_port(inst.findITerm("CLK").getNet()) for inst in flops}
+        if clocks != {chain["clock_port"]}:
+            breaks.append(f"clocks {sorted(str(clock) for clock in clocks)}, {chain['clock_port']} wanted")
+        report.item(f"scan chain {chain['name']}", not breaks, f"{len(flops)} flops on {chain['clock_port']} from "
+                    f"{chain['scan_in']} to {chain['scan_out']}" if not breaks else "; ".join(breaks[:3]))
+
+        # A synchronizer's first stage must feed the next flop of the chain and no scan input beyond it.
+        stages = [position for position, inst in enumerate(flops) if "stage1" in inst.getName()]
+        ends = [position for position in stages if position == len(flops) - 1]
+        apart = [position for position in stages if position + 1 < len(flops) and not any(
+            iterm.getInst().getName() == flops[position + 1].getName() and iterm.getMTerm().getName() == "D"
+            for iterm in flops[position].findITerm("Q").getNet().getITerms())]
+        report.item(f"scan chain {chain['name']} synchronizers", not ends and not apart,
+                    f"first stages followed by the stage they feed: {len(stages)}" if not ends and not apart
+                    else f"first stages at the chain end: {len(ends)}, followed by another flop: {len(apart)}")
+
+    doubled = [plain(name) for name, count in listed.items() if count > 1]
+    unlisted = [plain(inst.getName()) for inst in scan_flops if inst.getName() not in listed]
+    report.item("scan flops in chains", not doubled and not unlisted,
+                f"{len(listed)} of {len(scan_flops)} scan flops, each in one chain" if not doubled and not unlisted
+                else f"{len(unlisted)} in no chain, {len(doubled)} in several, such as {(unlisted + doubled)[0]}")
+
+    by_clock = {}
+    for chain in chains:
+        by_clock.setdefault(chain["clock_port"], []).append(len(chain["flops"]))
+    for clock, lengths in sorted(by_clock.items()):
+        if len(lengths) > 1:
+            report.item(f"scan chain balance {clock}", max(lengths) - min(lengths) <= CHAIN_SPREAD,
+                        f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
+                        f"at most {CHAIN_SPREAD} apart")
 
 
 def main():
@@ -348,6 +457,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--plan", required=True, help="floorplan.json written by flow/floorplan.py")
     parser.add_argument("--settings", required=True, help="the flow's config.mk, or a file of the same form")
+    parser.add_argument("--chains", required=True, help="chain report written by flow/scan_stitch.tcl")
     args = parser.parse_args()
 
     report = Report()
@@ -366,7 +476,7 @@ def main():
     check_pads(report, block, die, dbu)
     boxes, keepouts = check_macros(report, block, core, dbu)
     check_cells(report, block, core, boxes, keepouts, dbu)
-    check_scan(report, settings, block)
+    check_scan(report, settings, block, args.chains)
 
     print(f"{report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)

@@ -46,6 +46,15 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# SCAN
+# Every flop becomes a scan flop and the chains are stitched after placement. The chain ends are ORed into the
+# output pads behind the top's select, so with test_mode and scan_en low every output keeps its function.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops, chain stitching and the scan-out select are added by the flow after synthesis"
+
 # PAD OUTPUTS
 [[timing.macro_pin]]
 name = ["gen_vid_out*u_out/pad", "u_vid_clk_o/pad", "u_spi_miso/pad", "u_irq/pad", "u_bist_done/pad"]

@@ -1,0 +1,36 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst of ``core_clk``, ``vid_clk`` and ``spi_clk`` at the
+slow corner (setup) and, for hold, at the corner named. Each run has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `synth-first <synth-first.rst>`_
+     - b0426df
+     - synthesis, CANDIDATES 10, 12 and 14
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 3,835,097 incl. macros and pads (10)
+   * - `place-scan <place-scan.rst>`_
+     - b0426df
+     - placement with scan, ideal clocks
+     - +0.549 (``core_clk``); -0.026 on a scan-in crossing bound
+     - -0.026
+     - -0.667 (slow, before hold repair)
+     - not routed
+     - not run
+     - 2,945,692 design area

@@ -180,3 +180,34 @@ Every run checks the following:
 
 A run fails at its tenth error, and its watchdog ends it 60 lines after the stream should have ended. The testbench
 drives the pins only, so the input FIFO and the vector store are checked by assertions in the RTL.
+
+Results
+-------
+
+On commit 72cfd16 all eleven runs pass, and the slowest interpolated line of the workload takes 1412 cycles against
+the goal of 2880 (the pan run gives 1355). The runs reach 98.9% of the RTL's lines and 97.0% of its branches.
+
+The mutant check passes its bars. Eight mutants of the draw survive, and each still needs a better test. The second
+column gives our reading of the RTL, which no run has confirmed yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why the runs probably miss it
+   * - ``cdc_fifo`` read count seen by the write side, bit 3 stuck at 1 (output buffer)
+     - it overstates the free space by 8 at times, and fewer than 9 pixels are ever in flight, so nothing overflows
+   * - ``bist_hold`` stuck at 1 in a bank column's gate enable
+     - the column clock then never stops; only power shows it
+   * - a bank column gate's test enable inverted
+     - as above, the gate stays open in use
+   * - the first stage of the underflow synchronizer without reset
+     - no run underflows, so the stage always holds 0 at reset
+   * - the chip top's scan-out select stuck at 0
+     - the testbench holds ``test_mode`` at 0; the scan shift simulation of the netlist covers the chains
+   * - a stream window's clear stuck in ``fetch``
+     - not analysed; probably a word read again, which changes only the line's cycle count
+   * - a bit of the shifted block position in ``fetch`` stuck at 1 at line start
+     - not analysed
+   * - ``vid_in`` capturing the unused stream in original fields
+     - it saves power only

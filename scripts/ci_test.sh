@@ -1,55 +1,54 @@
 #!/bin/bash
-# The project's test command: model, testbench with mutants, flow through placement, early sign-off and the
-# floorplan check. Each step is run even when an earlier one fails; the last line counts them.
+# The project's test command: model, testbench with mutants, flow through placement, early sign-off, the floorplan
+# and scan checks. Every step runs even when an earlier one fails, and the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS_FLOW=${THREADS_FLOW:-8}
 THREADS_SIGNOFF=${THREADS_SIGNOFF:-6}
 LOGS=build/ci
+rm -rf "$LOGS"
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$LOGS/results"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee -a "$LOGS/results"
     tail -20 "$LOGS/$name.log" | sed 's/^/    /'
     return 1
   fi
 }
 
-# FLOW IN THE BACKGROUND
-make place FLOW_THREADS="$THREADS_FLOW" > "$LOGS/flow.log" 2>&1 &
+# FLOW AND ITS CHECKS
+# The flow and the checks that need its placed database run beside the testbench.
+(
+  step flow make place FLOW_THREADS="$THREADS_FLOW"
+  step flow-checks make flow-checks
+  step early make flow-early
+  step floorplan make check-floorplan
+  step floorplan-bad-input make check-floorplan-fails
+  step scan-shift make scan-check
+  step scan-shift-bad-input make scan-check-fails
+) &
 flow_pid=$!
 
-# MODEL AND CASES
+# MODEL AND TESTBENCH
 step model python3 -m pytest -q tests
-
-# TESTBENCH AND MUTANTS
 step signoff-function signoff run signoff/einbeck.toml --only lock,design,bench,mutants -j "$THREADS_SIGNOFF" \
   --out build/signoff/ci-function
 
-# FLOW THROUGH PLACEMENT
-step flow wait "$flow_pid" || tail -30 "$LOGS/flow.log"
-step flow-checks make flow-checks
-step early make flow-early
-step floorplan make check-floorplan
-step floorplan-bad-input make check-floorplan-fails
-step scan-shift make scan-check
-step scan-shift-bad-input make scan-check-fails
+wait "$flow_pid"
 
-if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
+passed=$(grep -c '^PASS' "$LOGS/results")
+failed=$(grep -c '^FAIL' "$LOGS/results")
+if [ "$passed" -ne 9 ] && [ "$failed" -eq 0 ]; then
+  echo "FAIL ci: only $passed of 9 steps reported"
+  failed=1
 fi
+grep '^FAIL' "$LOGS/results" | sed 's/^/failed: /'
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0

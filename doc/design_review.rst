@@ -19,8 +19,9 @@ specification or the reason for none, and the test or run that covers it. Run na
      - The output sends 1440 bytes in 2667 core cycles but a line may take 2880. With stalls spread evenly the core is
        53 pixels short at EAV, so a small buffer runs dry in mid-line while the line count still looks met.
      - high
-     - A 64-pixel output buffer, production from the EAV of input line y + 9, back-pressure when the buffer is full,
-       and a bound on how stalls may cluster in a line.
+     - A 64-pixel output buffer, production from the end of input line y + 9, back-pressure when the buffer is full,
+       and a bound on how stalls may cluster in a line. Open: with 16 pixels of credit the buffer holds evenly
+       stalled lines only up to about 2820 cycles, short of the 2880-cycle goal.
      - ``test=workload`` and ``test=conflict``; the testbench fails on any underflow
    * - DR-2
      - With vy = 4 the zero-vector line and the shifted line share a bank in different slots. Freezing the read-data

@@ -347,7 +347,7 @@ Concurrent requests
    * - a field start while BIST runs
      - the field is not processed; its output lines are blanking
    * - input FIFO full
-     - cannot happen in use, because the core drains one word a cycle; a testbench assertion checks it
+     - cannot happen in use, because the core drains one word a cycle; an assertion in ``vid_in`` checks it
    * - output buffer full
      - production waits; it is not a stall of the line's count
    * - output buffer empty at an active pixel

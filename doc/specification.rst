@@ -46,9 +46,9 @@ clock. An active line holds 720 pixels of 4:2:2 video, 1440 bytes, or 180 words 
      - 10 field lines
      - the deepest candidate line, y + 9, must be written before line y is produced
 
-The output sends 1440 active bytes in 2667 core cycles. Production of output line y therefore starts at the EAV of
-input line y + 9, which is 533 core cycles before the SAV of line y + 10 at which the line starts to leave. The core
-stops while the output buffer is full.
+The output sends 1440 active bytes in 2667 core cycles. Production of output line y therefore starts at the EAV that
+ends the active part of input line y + 9, which is 533 core cycles before the SAV of line y + 10 at which the line
+starts to leave. That EAV is the first code of line y + 10. The core stops while the output buffer is full.
 
 Interpolation
 -------------
@@ -186,8 +186,8 @@ Line sequence
 ~~~~~~~~~~~~~
 
 ``vid_in`` sends the core a field entry at the SAV of line 0, with its phase flags and whether it is valid, and a line
-entry at every EAV. A field is valid when ``CONTROL.ENABLE`` is 1 and both FIFOs have both sides out of reset at its
-first SAV. Words of active lines follow in the same FIFO, in order.
+entry for line n at the EAV that ends the active part of line n. A field is valid when ``CONTROL.ENABLE`` is 1 and
+both FIFOs have both sides out of reset at its first SAV. Words of active lines follow in the same FIFO, in order.
 
 For a valid field, ``line_store`` takes ``FIELD_LINES`` and the phase, and at the line entry of input line n, for n
 from 9 to L + 8, starts output line y = n - 9. An interpolated line goes to ``vector_unit`` and ``fetch``, an original
@@ -228,10 +228,12 @@ Output buffer and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The output buffer drains one pixel every 3.70 core cycles during the active part of a line, 2667 cycles in all, and
-production starts 533 cycles earlier. The buffer is full after about 64 pixels, so a line starts the active period
-64 pixels ahead. We bound how stalls may cluster: over any run of pixels of a line, the production time, without the
-cycles in which the buffer was too full, must not exceed the drain time of those pixels by more than 230 cycles. A line
-of 2880 cycles with stalls spread evenly meets the bound, and so does the worst conflict case of the testbench.
+production starts 533 cycles earlier. Producers stop while fewer than 17 entries are free, because up to 16 pixels can
+be in flight, so a line starts the active period about 47 pixels ahead. We bound how stalls may cluster: over any run
+of pixels of a line, the production time, without the cycles in which the buffer was too full, must not exceed the
+drain time of those pixels by more than 170 cycles. Note that this is tighter than the 2880-cycle goal: a unit test
+of the video path with evenly stalled lines underflowed at 2840 cycles a line and held at 2820. The testbench's slowest
+line, the worst conflict case included, takes 1412 cycles, so the margin in use is large.
 
 Memories and line interleave
 ----------------------------
@@ -254,7 +256,7 @@ Vector store
 
 The vectors go into one ``RM_IHPSG13_1P_512x16_c2_bm_bist``. Block row k is stored in row slot k mod 4 at address
 128 (k mod 4) + b for block b. While output block row r is produced, rows r - 1, r and r + 1 are read and row r + 2
-arrives. Row k arrives in input lines 4k + 2 to 4k + 5, and output line y is produced from the EAV of input line y + 9,
+arrives. Row k arrives in input lines 4k + 2 to 4k + 5, and output line y is produced from the end of input line y + 9,
 so row r + 2 starts to arrive only after the last line of row r - 2 is done, and row r + 1 is complete before the first
 line of row r starts. An assertion in ``vector_unit`` fails if a row in use is overwritten. Vector rows of L / 4 and
 above are dropped.

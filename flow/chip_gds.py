@@ -1,12 +1,14 @@
+import array
 import json
 import math
+import multiprocessing
 import re
 import sys
 
 import pya
 
 # Run by KLayout with the kit's technology (klayout -n sg13g2 -zz -r), which provides the seal ring PCell:
-#   -rd input=6_final.gds -rd output=einbeck.gds -rd plan=floorplan.json
+#   -rd input=6_final.gds -rd output=einbeck.gds -rd plan=floorplan.json -rd threads=8
 
 layout = pya.Layout()
 layout.read(input)  # noqa: F821
@@ -113,71 +115,92 @@ def filled_area(number):
 
 
 # TILES
-# Every tile is filled alone from the shapes near it, so memory stays small. Fill lattices share the chip's origin,
-# and a tile takes only the patterns that lie wholly inside it.
+# Every tile is filled alone from the shapes near it. Fill lattices share the chip's origin, and a tile takes only
+# the patterns that lie wholly inside it. Columns of tiles are filled in forked workers, which return their fill as
+# boxes.
 TILE = 200.0
 TARGET = 0.45                                    # metal density aimed at in every tile
 metal_patterns = {}
 small_patterns = {number: metal_pattern(number, 1.2, 1.8) for number in METALS.values()}
 top_patterns = {number: pattern(f"fill_{number}", [((number, 22), (1.55, 1.55, 7.55, 7.55))])
                 for number in TOP_METALS.values()}
-
-fill_layers = [layer(number, 22) for number in [1, 5, *METALS.values(), *TOP_METALS.values()]]
+DENSITY_LAYERS = {"Activ": 1, "GatPoly": 5, **METALS, **TOP_METALS}
 tiles_x = math.ceil(die.width() * dbu / TILE)
 tiles_y = math.ceil(die.height() * dbu / TILE)
-for column in range(tiles_x):
-    print(f"filling tile column {column + 1} of {tiles_x}", flush=True)
+
+
+def fill_tile(tile):
+    area = frame & pya.Region(tile)
+    if area.is_empty():
+        return
+    near = tile.enlarged(um(6.0), um(6.0))
+    common = shapes_near(trans, near).sized(um(1.0)) + shapes_near(no_metal_fill, near)
+
+    # Activ and GatPoly
+    fill(area - (front_end_keep_out & pya.Region(near)) - common, front_end, 5.0, front_end_step)
+
+    # Metal1 to Metal5, sized to reach the target in each tile
+    tile_area = area.area()
+    for number in METALS.values():
+        drawn = shapes_near(layer(number, 0), near)
+        keep_out = (drawn.sized(um(0.5)) + shapes_near(layer(number, 23), near)
+                    + shapes_near(layer(number, 24), near).sized(um(0.5)) + common)
+        free = area - keep_out
+        wanted = TARGET * tile_area - (drawn & area).area()
+        if wanted <= 0 or free.is_empty():
+            continue
+        side = 5.0 * math.sqrt(min(1.0, wanted / free.area()))
+        side = min(4.0, max(1.2, round(side * 5) / 5))
+        if (number, side) not in metal_patterns:
+            metal_patterns[(number, side)] = metal_pattern(number, side, 5.0)
+        left = fill(free, metal_patterns[(number, side)], 5.0)
+        if (drawn & area).area() + filled_area(number) < TARGET * tile_area:
+            fill(left, small_patterns[number], 1.8)
+
+    # TopMetal1 and TopMetal2
+    for number in TOP_METALS.values():
+        keep_out = (shapes_near(layer(number, 0), near).sized(um(3.1)) + shapes_near(layer(number, 23), near)
+                    + shapes_near(trans, near).sized(um(4.9)) + shapes_near(no_metal_fill, near))
+        fill(area - keep_out, top_patterns[number], 9.1)
+
+
+def fill_column(column):
+    """Fill boxes of one column of tiles by layer, and each layer's area in it with fill."""
+    boxes = {number: array.array("q") for number in DENSITY_LAYERS.values()}
+    areas = dict.fromkeys(DENSITY_LAYERS, 0.0)
     for row in range(tiles_y):
         tile = pya.Box(die.left + um(column * TILE), die.bottom + um(row * TILE),
                        min(die.right, die.left + um((column + 1) * TILE)), min(die.top, die.bottom + um((row + 1) * TILE)))
-        area = (frame & pya.Region(tile))
-        if area.is_empty():
-            continue
-        near = tile.enlarged(um(6.0), um(6.0))
-        common = shapes_near(trans, near).sized(um(1.0)) + shapes_near(no_metal_fill, near)
-
-        # Activ and GatPoly
-        fill(area - (front_end_keep_out & pya.Region(near)) - common, front_end, 5.0, front_end_step)
-
-        # Metal1 to Metal5, sized to reach the target in each tile
-        tile_area = area.area()
-        for number in METALS.values():
-            drawn = shapes_near(layer(number, 0), near)
-            keep_out = drawn.sized(um(0.5)) + shapes_near(layer(number, 23), near) + shapes_near(layer(number, 24), near).sized(um(0.5)) + common
-            free = area - keep_out
-            wanted = TARGET * tile_area - (drawn & area).area()
-            if wanted <= 0 or free.is_empty():
-                continue
-            side = 5.0 * math.sqrt(min(1.0, wanted / free.area()))
-            side = min(4.0, max(1.2, round(side * 5) / 5))
-            if (number, side) not in metal_patterns:
-                metal_patterns[(number, side)] = metal_pattern(number, side, 5.0)
-            left = fill(free, metal_patterns[(number, side)], 5.0)
-            if (drawn & area).area() + filled_area(number) < TARGET * tile_area:
-                fill(left, small_patterns[number], 1.8)
-
-        # TopMetal1 and TopMetal2
-        for number in TOP_METALS.values():
-            keep_out = (shapes_near(layer(number, 0), near).sized(um(3.1)) + shapes_near(layer(number, 23), near)
-                        + shapes_near(trans, near).sized(um(4.9)) + shapes_near(no_metal_fill, near))
-            fill(area - keep_out, top_patterns[number], 9.1)
-
-        # The fill goes into the top cell as plain shapes, so that the layout holds no cell that the database lacks.
-        for index in fill_layers:
-            top.shapes(index).insert(pya.Region(work.begin_shapes_rec(index)))
+        fill_tile(tile)
+        for name, number in DENSITY_LAYERS.items():
+            filler = pya.Region(work.begin_shapes_rec(layer(number, 22)))
+            areas[name] += ((shapes_near(layer(number, 0), tile) & pya.Region(tile)) + filler).area()
+            for polygon in filler.each():
+                box = polygon.bbox()
+                boxes[number].extend((box.left, box.bottom, box.right, box.top))
         work.clear()
+    return column, boxes, areas
 
-for cell in [work, front_end, *metal_patterns.values(), *small_patterns.values(), *top_patterns.values()]:
+
+# The fill goes into the top cell as plain shapes, so that the layout holds no cell that the database lacks.
+layer_area = dict.fromkeys(DENSITY_LAYERS, 0.0)
+with multiprocessing.get_context("fork").Pool(int(threads)) as pool:  # noqa: F821
+    for column, boxes, areas in pool.imap_unordered(fill_column, range(tiles_x)):
+        print(f"filled tile column {column + 1} of {tiles_x}", flush=True)
+        for number, values in boxes.items():
+            shapes = top.shapes(layer(number, 22))
+            for index in range(0, len(values), 4):
+                shapes.insert(pya.Box(*values[index:index + 4]))
+        for name, area in areas.items():
+            layer_area[name] += area
+
+for cell in [work, front_end, *small_patterns.values(), *top_patterns.values()]:
     layout.delete_cell(cell.cell_index())
 
 # REPORT
-die_area = die.area()
-for name, (number, datatype) in {"Activ": (1, 0), "GatPoly": (5, 0), **{k: (v, 0) for k, v in METALS.items()},
-                                 **{k: (v, 0) for k, v in TOP_METALS.items()}}.items():
-    drawn = pya.Region(top.begin_shapes_rec(layer(number, datatype)))
-    filler = pya.Region(top.shapes(layer(number, 22)))
-    print(f"{name:10s} drawn {100 * drawn.merged().area() / die_area:5.1f}%  with fill "
-          f"{100 * (drawn + filler).merged().area() / die_area:5.1f}%")
+# Density with fill, over the whole die as the kit's density rules count it
+for name, area in layer_area.items():
+    print(f"{name:10s} {100 * area / die.area():5.1f}% with fill")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

@@ -69,7 +69,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/macro_antennas.tcl
+# SRAM input diodes and one more round of repair on placement estimates go in ahead of global routing, which
+# itself repairs nothing (flow/pre_global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap cells placed after routing break the Metal1 spacing rule, so the rows are closed with plain fill cells.

@@ -85,7 +85,7 @@ flow-early: place
 
 # CLOCK TREE, ROUTING AND FINISH
 FLOW_CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/flow.sdc constraints/einbeck.sdc
-FLOW_GRT_INPUTS = flow/config.mk flow/fastroute.tcl flow/macro_antennas.tcl
+FLOW_GRT_INPUTS = flow/config.mk flow/fastroute.tcl flow/pre_global_route.tcl
 FLOW_ROUTE_INPUTS = flow/config.mk
 FLOW_FINISH_INPUTS = flow/config.mk
 CHIP_GDS := $(FLOW_RESULTS)/einbeck.gds
@@ -112,4 +112,4 @@ finish: route
 gds: finish
 	$(call flow_stage,gds,flow/chip_gds.py,finish,$(CHIP_GDS),\
 		$(KLAYOUT_KIT) -r flow/chip_gds.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(CHIP_GDS) \
-		-rd plan=$(FLOW_ABS)/plan/floorplan.json)
+		-rd plan=$(FLOW_ABS)/plan/floorplan.json -rd threads=$(FLOW_THREADS))

@@ -34,3 +34,12 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - not routed
      - not run
      - 2,945,692 design area
+   * - `route-first <route-first.rst>`_
+     - 72cfd16
+     - global route; detailed route started
+     - -0.77 (flow constraints, both corners)
+     - -18.74
+     - not read
+     - 0
+     - not run
+     - 3,130,255 design area

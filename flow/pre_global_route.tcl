@@ -26,6 +26,14 @@ foreach inst [$block getInsts] {
 }
 puts "Placed $diodes diodes at SRAM inputs"
 
+# DESIGN REPAIR
+# Global routing repairs nothing here (SKIP_INCREMENTAL_REPAIR), because each of its repair moves reroutes the
+# design and a hold pass at this size had not finished its first iteration after 15 minutes. The diodes and the
+# tree's buffers change loads, so slew, capacitance, fanout and hold are repaired once more on placement estimates.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing_helper
 global_connect
 detailed_placement
 check_placement

@@ -36,8 +36,8 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 2,945,692 design area
    * - `route-first <route-first.rst>`_
      - 72cfd16
-     - global route; detailed route started
-     - -0.77 (flow constraints, both corners)
+     - detailed route and fill cells; 0 router violations, 2 antenna violations left
+     - -0.77 at global route (flow constraints, both corners)
      - -18.74
      - not read
      - 0

@@ -3,8 +3,9 @@ First clock tree and global route
 
 This run takes the placed design with scan of commit 72cfd16 on through clock tree synthesis and global routing, with
 the clock tree, routing and finish settings of this commit's ``flow/config.mk`` (``make gds`` at 8 threads in its own
-build folder). It is the first run past placement, and it took five clock tree and global route attempts to get here.
-Detailed routing was still running when this record was written, so routing, DRC and LVS figures are not in it.
+build folder). It is the first run past placement, and it took five clock tree and global route attempts to get here. It ended
+after detailed routing and fill cells; the finish stage, the GDS and sign-off had not run when this record was
+written.
 
 Figures
 -------
@@ -39,13 +40,16 @@ The worst setup paths at global route are the scan data inputs of the core chain
 and the class-to-weight lookup in ``vector_unit`` (``held_pair_sum`` to ``block_weights``). The clock tree puts up to
 5.2 ns of insertion delay on the bank columns' registers, behind their clock gates.
 
-Detailed routing reached 0 violations in its first run and then repaired 8 antenna violations, which started
-another routing pass. Nothing after that had finished when the session ended.
+Detailed routing reached 0 violations in its first run. The antenna check then found 8 violations, repair left 2,
+and the routing passes that followed ended with 0 router violations, 3,553,307 um of signal wire (Metal2 655,926,
+Metal3 1,202,352, Metal4 431,665, Metal5 1,263,362) and 356,309 vias. The 2 antenna violations left were not
+repaired further. Detailed routing and its antenna passes took 73 minutes at 8 threads. 69,546 fill cells were then
+placed.
 
 Not run
 -------
 
-- The finish stage (fill cells, final report), the GDS with seal ring and fill, and every check of ``signoff`` that
+- The finish stage (final report), the GDS with seal ring and fill, and every check of ``signoff`` that
   needs the routed database: timing with extracted parasitics in the three modes, power, IR, DRC, LVS, gate-level
   simulation, equivalence and crossings.
 - Hold was repaired by the flow with a 0.05 ns margin, but no hold figure was read from this run.

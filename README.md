@@ -29,7 +29,7 @@ estimates until the routed netlist exists.
 | idle standard-cell power | at most 15% of full load | 10.8% placed, 24.5% with the clock tree (miss) | scripts/power.py, placed and clock-tree databases |
 | pass-through standard-cell and core power | at most 45% of full load | 27.6% and 27.2% placed, 37.3% and 36.8% with the clock tree | scripts/power.py |
 | line-buffer macro enable in pass-through | under 5% of core cycles | 2.81% for the busiest bank | scripts/macro_enable.py |
-| clock tree and global route | no overflow, timing met | 0 overflow; setup WNS -0.77 ns, TNS -18.74 ns (flow constraints) | route-first, 72cfd16 |
+| clock tree and routing | no overflow, timing met, clean routing | 0 overflow; setup WNS -0.77 ns, TNS -18.74 ns at global route (flow constraints); detailed route 0 router violations, 2 antenna violations left | route-first, 72cfd16 |
 | static IR drop | 1.6% per core rail at the workload's power | not measured yet | |
 | timing in func, shift, bist at slow and fast corners, DRC, LVS | sign-off passes | not run yet | |
 
@@ -39,7 +39,8 @@ The design is not signed off. What is closed and what is open:
   the testbench with all runs passing against the model; mutants and coverage above their bars; constraints for the
   three modes; the flow through placement with the pad ring, macro rows, power grid and scan chains; placed timing
   within the target; CI (`.ci/run`).
-- Open: timing closure after the clock tree (-0.77 ns at global route), detailed routing, fill, seal ring and GDS;
+- Open: timing closure after the clock tree (-0.77 ns at global route), two antenna violations, finish, seal ring
+  and GDS;
   the whole sign-off run (timing in every mode and corner with extracted parasitics, power, IR, DRC, LVS, gate-level
   simulation, equivalence, crossings); idle power with the clock tree (24.5% of full load against 15%, listed in
   signoff/pending); a static IR run with BIST activity; better tests

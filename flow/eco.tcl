@@ -46,6 +46,8 @@ source [file join [file dirname [info script]] clock_fanout.tcl]
 split_clock_fanout 8
 source [file join [file dirname [info script]] clock_downsize.tcl]
 downsize_always_on_clock 0.15
+# The timing graph does not follow connections changed through the database alone.
+sta::network_changed_non_sdc
 
 # The resizer refuses to repair on the extracted parasitics once nets have been added (EST-0104), so repair works
 # on placement estimates, as after the clock tree.

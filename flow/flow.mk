@@ -88,7 +88,7 @@ flow-early: place
 	signoff run signoff/einbeck.toml --early $(PLACED_ODB) --out $(FLOW_ABS)/early
 
 # CLOCK TREE, ROUTING AND FINISH
-FLOW_CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/hold_at_pins.tcl flow/sram_clock_buffers.tcl \
+FLOW_CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_span.tcl flow/hold_at_pins.tcl flow/sram_clock_buffers.tcl \
 	constraints/flow.sdc constraints/einbeck.sdc
 FLOW_GRT_INPUTS = flow/config.mk flow/fastroute.tcl flow/pre_global_route.tcl
 FLOW_ROUTE_INPUTS = flow/config.mk
@@ -99,7 +99,7 @@ FLOW_ECO_INPUTS = flow/config.mk flow/eco.tcl flow/hold_at_pins.tcl flow/sram_cl
 FLOW_ECO_RESULTS := $(FLOW_ABS)/orfs/results/ihp-sg13g2/einbeck/eco
 FLOW_ECO_EXTRACTED_INPUTS = flow/config.mk flow/eco_extracted.tcl
 FLOW_ECO_EXTRACTED_RESULTS := $(FLOW_ABS)/orfs/results/ihp-sg13g2/einbeck/eco_extracted
-CHIP_GDS := $(FLOW_ECO_RESULTS)/einbeck.gds
+CHIP_GDS := $(FLOW_ECO_EXTRACTED_RESULTS)/einbeck.gds
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
 .PHONY: cts grt route finish eco eco-extracted gds
@@ -132,15 +132,15 @@ eco: finish
 		ECO_SOURCE=$(FLOW_RESULTS) $(FLOW_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) \
 		RUN_LOG_NAME_STEM=5_4_eco run && $(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
-# A second round on the first one's extracted parasitics (variant eco_extracted). It has run on a trial only and
-# is not yet part of the chip GDS.
+# A second round on the first one's extracted parasitics (variant eco_extracted): repair of slew, capacitance and
+# setup, then hold delays sized per corner. Its database is the final one, and the chip GDS is made from it.
 eco-extracted: eco
 	$(call flow_stage,eco_extracted,$(FLOW_ECO_EXTRACTED_INPUTS),eco,$(FLOW_ECO_EXTRACTED_RESULTS)/6_final.gds,\
 		ECO_SOURCE=$(FLOW_ECO_RESULTS) $(FLOW_ORFS) FLOW_VARIANT=eco_extracted \
 		RUN_SCRIPT=$(abspath flow/eco_extracted.tcl) RUN_LOG_NAME_STEM=5_5_eco_extracted run && \
 		$(FLOW_ORFS) FLOW_VARIANT=eco_extracted do-6_final.sdc do-6_report do-gds)
 
-gds: eco
-	$(call flow_stage,gds,flow/chip_gds.py,eco,$(CHIP_GDS),\
-		$(KLAYOUT_KIT) -r flow/chip_gds.py -rd input=$(FLOW_ECO_RESULTS)/6_final.gds -rd output=$(CHIP_GDS) \
+gds: eco-extracted
+	$(call flow_stage,gds,flow/chip_gds.py,eco_extracted,$(CHIP_GDS),\
+		$(KLAYOUT_KIT) -r flow/chip_gds.py -rd input=$(FLOW_ECO_EXTRACTED_RESULTS)/6_final.gds -rd output=$(CHIP_GDS) \
 		-rd plan=$(FLOW_ABS)/plan/floorplan.json -rd threads=$(FLOW_THREADS))

@@ -53,6 +53,8 @@ proc delay_late_pins {pins prefix margin rounds} {
     puts "Hold at pins, round $round: delayed [dict size $late] late nets, $nets of them within their setup slack"
     if {$nets == 0} break
     if {$round < $rounds} {
+      # The timing graph does not follow cells added through the database alone.
+      sta::network_changed_non_sdc
       estimate_parasitics -placement
     }
   }

@@ -67,6 +67,12 @@ foreach entry $::sram_clock_pins {
 }
 
 source [file join [file dirname [info script]] sram_clock_buffers.tcl]
+source [file join [file dirname [info script]] clock_span.tcl]
+split_clock_span 300 150 $fanout_limit sg13g2_buf_4
+
+# The timing graph does not follow connections changed through the database alone: without this, register clock
+# pins moved to new buffers kept their old slews in this session.
+sta::network_changed_non_sdc
 
 # Port budgets follow the built tree, so the constraints are read again before timing repair.
 set ::clock_tree_built 1

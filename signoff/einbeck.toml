@@ -5,11 +5,20 @@ patience = 4
 [vars]
 results = "build/flow/orfs/results/ihp-sg13g2/einbeck"
 
-# The routed database is repaired in the flow's eco variant, and the chip GDS with seal ring and fill is made there.
+# The routed database is repaired in two ECO rounds, the flow's variants eco and eco_extracted, and the chip GDS
+# with seal ring and fill is made from the second.
 [files]
 synth = "$results/base/1_2_yosys.v"
-odb = "$results/eco/6_final.odb"
-gds = "$results/eco/einbeck.gds"
+odb = "$results/eco_extracted/6_final.odb"
+gds = "$results/eco_extracted/einbeck.gds"
+
+# DRC
+# The kit's main deck and its density rules run. Its extra rules (the maximal deck) are left out, as the command
+# leaves them out of a release over 10,000 cells: on this 7.5 mm2 die their front-end part had not finished after
+# 100 minutes in two runs (runs signoff-first and signoff-make).
+[decks]
+density = true
+extra_rules = false
 
 # MACROS
 [[macro]]

@@ -74,7 +74,7 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --odb $(SCAN_ODB) --chains $(FLOW_ABS
 scan-check: place
 	$(SCAN_SHIFT) --work $(FLOW_ABS)/scan/shift
 
-# A copy of the netlist with one chain cut must fail on that chain alone.
+# With the scan input of the middle flop of chain core_3 tied to 0, the shift must fail on that chain alone.
 scan-check-fails: place
 	@! $(SCAN_SHIFT) --work $(FLOW_ABS)/scan/shift_cut --cut core_3 > $(FLOW_ABS)/scan/shift_cut.log 2>&1 \
 		|| { cat $(FLOW_ABS)/scan/shift_cut.log; echo "the scan shift passed a cut chain"; exit 1; }

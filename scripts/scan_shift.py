@@ -1,11 +1,15 @@
 import argparse
+import fcntl
+import hashlib
 import json
 import os
 import pathlib
 import random
 import re
+import shutil
 import subprocess
 import sys
+import time
 
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELL_LIBERTY = [KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib",
@@ -106,19 +110,10 @@ def top_ports(netlist, top):
     return ports
 
 
-def cut_chain(netlist, chain, work):
-    """A copy of the netlist in which the middle flop of the chain takes a constant as its scan input."""
+def victim(chain):
+    """The middle flop of a chain, whose scan input is tied to 0 when the chain is cut."""
     position = len(chain["flops"]) // 2 + 1
-    victim = plain(chain["flops"][position - 1])
-    text = netlist.read_text()
-    pattern = re.compile(r"(\b\w+\s+\\?" + re.escape(victim) + r"\s*\((?:(?!\);).)*?\.SCD\()([^)]*)(\))", re.S)
-    cut, count = pattern.subn(r"\g<1>1'b0\g<3>", text, count=1)
-    if count != 1:
-        sys.exit(f"FAIL scan shift: flop {victim} of chain {chain['name']} not found in {netlist}")
-    copy = work / "netlist_cut.v"
-    copy.write_text(cut)
-    print(f"chain {chain['name']} is cut at flop {position} of {len(chain['flops'])} ({victim})")
-    return copy
+    return position, plain(chain["flops"][position - 1])
 
 
 def port_bit(name):
@@ -172,6 +167,11 @@ def write_bench(chains, ports, top, bits, work):
         scan_out = out_name if out_bit is None else f"{out_name}[{out_bit}]"
         length = chain["length"]
         seed = random.Random(chain["name"]).getrandbits(32) | 1
+        # The flops of a chain are read through one vector, so that the timed process loops instead of holding a
+        # statement per flop.
+        lines += [f"  wire [{length}:1] flops_{index} = {{",
+                  *[f"    dut.\\{plain(name)} .Q," for name in reversed(chain["flops"][1:])],
+                  f"    dut.\\{plain(chain['flops'][0])} .Q}};", ""]
         lines += [f"  initial begin",
                   f"    bit sent [{cycles}];",
                   f"    bit [31:0] state = 32'h{seed:08x};",
@@ -186,8 +186,9 @@ def write_bench(chains, ports, top, bits, work):
                   f"        wrong++;",
                   f"      end",
                   f"      if (n >= {cycles - PROBE_CYCLES}) begin",
-                  *[f"        if (dut.\\{plain(name)} .Q !== sent[n - {position}]) broken[{position}] = 1'b1;"
-                    for position, name in enumerate(chain["flops"], 1)],
+                  f"        for (int flop = 1; flop <= {length}; flop++) begin",
+                  f"          if (flops_{index}[flop] !== sent[n - flop]) broken[flop] = 1'b1;",
+                  f"        end",
                   f"      end",
                   f"      state = state ^ (state << 13);",
                   f"      state = state ^ (state >> 17);",
@@ -208,6 +209,17 @@ def write_bench(chains, ports, top, bits, work):
                   f"    finished++;",
                   f"  end", ""]
 
+    # CUT
+    # A plusarg cut=NAME ties the scan input of that chain's middle flop to 0, which breaks the chain there.
+    lines += [f"  initial begin",
+              f"    string cut = \"\";",
+              f"    void'($value$plusargs(\"cut=%s\", cut));"]
+    for chain in chains:
+        lines += [f"    if (cut == \"{chain['name']}\") force dut.\\{victim(chain)[1]} .SCD = 1'b0;",
+                  f"    else"]
+    lines += [f"    if (cut != \"\") $display(\"FAIL scan shift: no chain %s to cut\", cut);",
+              f"  end", ""]
+
     limit = (cycles + 10) * 2 * HALF_PERIOD_NS + max(PHASE_NS)
     lines += [f"  initial begin",
               f"    wait (finished == {len(chains)});",
@@ -223,6 +235,40 @@ def write_bench(chains, ports, top, bits, work):
     return bench
 
 
+def build_model(sources, cache, threads, work):
+    # The C++ is compiled without optimization. Each flop's delayed output is a coroutine of its own, and gcc takes
+    # 10 minutes over the 7,800 of them at the default -Os but 2 minutes at -O0, while the simulation only doubles
+    # to about 30 s.
+    flags = ["--binary", "--timing", "-O1", "--top-module", "scan_shift_bench", "--timescale", "1ns/1ps", "-Wno-fatal",
+             "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-MAKEFLAGS", "OPT_FAST=-O0"]
+    version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
+    key = hashlib.sha256((version + " ".join(flags)).encode())
+    for source in sources:
+        key.update(source.name.encode() + b"\0" + source.read_bytes())
+    binary = cache / key.hexdigest()[:16] / "scan_shift"
+
+    # A model is kept under the hash of its sources, so that the run with a cut chain reuses the model of the run
+    # without one. The lock makes a second run wait for a build in progress.
+    cache.mkdir(parents=True, exist_ok=True)
+    with open(cache / "lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if binary.exists():
+            print(f"model reused from {binary.parent}")
+            return binary
+        start = time.monotonic()
+        build = work / "obj"
+        run(["verilator", *flags, "-j", str(threads), "--Mdir", str(build), "-o", "scan_shift", *map(str, sources)],
+            work / "verilator.log")
+        for old in cache.iterdir():
+            if old.is_dir():
+                shutil.rmtree(old)
+        binary.parent.mkdir()
+        shutil.copy2(build / "scan_shift", binary.with_suffix(".part"))
+        binary.with_suffix(".part").rename(binary)
+        print(f"model built in {time.monotonic() - start:.0f} s, kept in {binary.parent}")
+    return binary
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shifts a pattern through every scan chain of an einbeck netlist.")
     source = parser.add_mutually_exclusive_group(required=True)
@@ -232,8 +278,11 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the models, bench and simulation")
     parser.add_argument("--top", default="einbeck")
     parser.add_argument("--bits", type=int, default=256, help="bits compared at each scan output")
-    parser.add_argument("--cut", metavar="CHAIN", help="break this chain in a copy of the netlist, which must fail")
+    parser.add_argument("--cut", metavar="CHAIN", help="tie the scan input of this chain's middle flop to 0, "
+                                                       "which must fail")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--cache", help="folder of built models, shared by runs on the same netlist "
+                                        "(default: shift_model beside --work)")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work).resolve()
@@ -242,13 +291,11 @@ def main():
     if not chains or any(chain["length"] != len(chain["flops"]) or chain["length"] == 0 for chain in chains):
         sys.exit(f"FAIL scan shift: {args.chains} holds no chains, or a chain whose length is not its flop count")
 
-    netlist = write_netlist(pathlib.Path(args.odb).resolve(), work) if args.odb else pathlib.Path(args.netlist).resolve()
-    if args.cut:
-        victims = [chain for chain in chains if chain["name"] == args.cut]
-        if not victims:
-            sys.exit(f"FAIL scan shift: no chain {args.cut} in {args.chains}")
-        netlist = cut_chain(netlist, victims[0], work)
+    victims = [chain for chain in chains if chain["name"] == args.cut]
+    if args.cut and not victims:
+        sys.exit(f"FAIL scan shift: no chain {args.cut} in {args.chains}")
 
+    netlist = write_netlist(pathlib.Path(args.odb).resolve(), work) if args.odb else pathlib.Path(args.netlist).resolve()
     models = write_models(work)
     ports = top_ports(netlist, args.top)
     missing = [chain["scan_in"] for chain in chains if port_bit(chain["scan_in"])[0] not in ports] + \
@@ -257,11 +304,17 @@ def main():
         sys.exit(f"FAIL scan shift: ports {missing} are not on {args.top}")
     bench = write_bench(chains, ports, args.top, args.bits, work)
 
-    build = work / "obj"
-    run(["verilator", "--binary", "--timing", "-O1", "-j", str(args.threads), "--top-module", "scan_shift_bench", "--timescale", "1ns/1ps",
-         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "--Mdir", str(build),
-         "-o", "scan_shift", str(bench), *map(str, models), str(netlist)], work / "verilator.log")
-    run([str(build / "scan_shift")], work / "simulation.log")
+    cache = pathlib.Path(args.cache).resolve() if args.cache else work.parent / "shift_model"
+    binary = build_model([bench, *models, netlist], cache, args.threads, work)
+
+    simulation = [str(binary)]
+    for chain in victims:
+        position, name = victim(chain)
+        print(f"chain {chain['name']} is cut at flop {position} of {chain['length']} ({name})")
+        simulation.append(f"+cut={chain['name']}")
+    start = time.monotonic()
+    run(simulation, work / "simulation.log")
+    print(f"simulation took {time.monotonic() - start:.0f} s")
 
     output = open(work / "simulation.log").read().splitlines()
     passed = 0

@@ -79,3 +79,12 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 0
      - not run
      - 3,063,315 design area
+   * - `signoff-rerun <signoff-rerun.rst>`_
+     - f05f5c7 layout, 5474883 fill, 02465c9 sign-off
+     - the signoff-make database, chip GDS streamed again; whole sign-off run without the kit's extra rules
+     - -0.858 (func and bist)
+     - -3.795
+     - -1.754 (slow, func); -3.004 (slow, shift)
+     - 0
+     - 234 counted (``NW.b1`` 68, ``TV2`` 165, ``TM1.b`` 1)
+     - 3,060,700 design area

@@ -88,3 +88,12 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 0
      - 234 counted (``NW.b1`` 68, ``TV2`` 165, ``TM1.b`` 1)
      - 3,060,700 design area
+   * - `signoff-eco2 <signoff-eco2.rst>`_
+     - 02465c9
+     - ``make`` from the floorplan to the chip GDS with both ECO rounds; whole sign-off run with ``--record``
+     - -1.224 (func and bist)
+     - -4.471
+     - -0.013 (slow, func); -0.117 (slow, shift)
+     - 0
+     - 69 counted (``NW.b1`` 68, ``TM1.b`` 1)
+     - 3,065,873 design area

@@ -186,9 +186,10 @@ IR drop and power
 
 The own checks (``make metrics METRICS_BUILD=build/metrics-s7``, started by hand beside the sign-off command on the
 same final database) passed reset, utilization (52.56% placed, 60.57% final), clock gating (97.80%), pass-through
-power, macro enable duty (2.81%) and IR drop with BIST, and missed idle power. ``scripts/scan_shift.py`` on the
-final database, run by hand with the arguments of ``make scan-check``, shifted 256 bits through each of the ten
-chains and passed all of them.
+power, macro enable duty (2.81%) and IR drop with BIST, and missed idle power. ``make signoff`` ran them again
+after the sign-off command, with the same figures, and then ``make scan-check`` on the final database, which
+shifted 256 bits through each of the ten chains and passed all of them. ``make signoff`` exits with an error, as
+it should while the command's verdict is not a pass and idle power misses.
 
 Against run signoff-make
 ------------------------

@@ -104,11 +104,13 @@ FLOW_ECO_FINAL_INPUTS = flow/config.mk flow/eco_final.tcl flow/eco_final_antenna
 FLOW_ECO_FINAL_RESULTS := $(FLOW_ABS)/orfs/results/ihp-sg13g2/einbeck/eco_final
 FLOW_ECO_CLOSE_INPUTS = flow/config.mk flow/eco_close.tcl flow/eco_final_antenna.tcl
 FLOW_ECO_CLOSE_RESULTS := $(FLOW_ABS)/orfs/results/ihp-sg13g2/einbeck/eco_close
-FLOW_FINAL_RESULTS := $(FLOW_ECO_CLOSE_RESULTS)
+FLOW_ECO_TRIM_INPUTS = flow/config.mk flow/eco_trim.tcl
+FLOW_ECO_TRIM_RESULTS := $(FLOW_ABS)/orfs/results/ihp-sg13g2/einbeck/eco_trim
+FLOW_FINAL_RESULTS := $(FLOW_ECO_TRIM_RESULTS)
 CHIP_GDS := $(FLOW_FINAL_RESULTS)/einbeck.gds
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-.PHONY: cts grt route finish eco eco-extracted eco-final eco-close gds
+.PHONY: cts grt route finish eco eco-extracted eco-final eco-close eco-trim gds
 
 cts: place
 	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),place,$(FLOW_RESULTS)/4_cts.odb,\
@@ -165,10 +167,20 @@ eco-close: eco-final
 		RUN_SCRIPT=$(abspath flow/eco_final_antenna.tcl) RUN_LOG_NAME_STEM=5_7_eco_close_antenna run && \
 		$(FLOW_ORFS) FLOW_VARIANT=eco_close do-6_final.sdc do-6_report do-gds)
 
-gds: eco-close
-	$(call flow_stage,gds,flow/chip_gds.py,eco_close,$(CHIP_GDS),\
+# A fifth round times all three corners on the routed wires, and mends hold and the scan chain ends' clocks there.
+eco-trim: eco-close
+	$(call flow_stage,eco_trim,$(FLOW_ECO_TRIM_INPUTS),eco_close,$(FLOW_ECO_TRIM_RESULTS)/6_final.gds,\
+		ECO_SOURCE=$(FLOW_ECO_CLOSE_RESULTS) $(FLOW_ORFS) FLOW_VARIANT=eco_trim \
+		RUN_SCRIPT=$(abspath flow/eco_trim.tcl) RUN_LOG_NAME_STEM=5_8_eco_trim run && \
+		$(FLOW_ORFS) FLOW_VARIANT=eco_trim do-6_final.sdc do-6_report do-gds)
+
+# The fill's process pool hung once with 12 workers, and four served.
+CHIP_GDS_THREADS = $(if $(filter 1 2 3,$(FLOW_THREADS)),$(FLOW_THREADS),4)
+
+gds: eco-trim
+	$(call flow_stage,gds,flow/chip_gds.py,eco_trim,$(CHIP_GDS),\
 		$(KLAYOUT_KIT) -r flow/chip_gds.py -rd input=$(FLOW_FINAL_RESULTS)/6_final.gds -rd output=$(CHIP_GDS) \
-		-rd plan=$(FLOW_ABS)/plan/floorplan.json -rd threads=$(FLOW_THREADS))
+		-rd plan=$(FLOW_ABS)/plan/floorplan.json -rd threads=$(CHIP_GDS_THREADS))
 
 # WELL RULES ON THE REAL SRAM LAYOUT
 # Sign-off checks the chip with each SRAM in a view without its taps, where the vector store's array wells read as

@@ -89,7 +89,7 @@ The project needs these tools on the machine, as they are installed here:
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make bench` | the testbench runs through `signoff` |
 | `make place` | synthesis, floorplan with the pad ring and power grid, placement; each stage reruns only when its inputs change |
-| `make gds` | the flow on to the clock tree, routing, three ECO rounds on the routed database (placement estimates, extracted parasitics, then sizing by load and hold delay beside the late pins) and the chip GDS with seal ring and fill |
+| `make gds` | the flow on to the clock tree, routing, five ECO rounds on the routed database (placement estimates; extracted parasitics; sizing by load and hold delay beside the late pins; each corner's extraction with sign-off's spread and the video port register clocks; all three corners on the routed wires with the scan chain ends' clocks and the `core_clk` latency spread) and the chip GDS with seal ring and fill |
 | `make signoff` | `make gds`, then `signoff run` over every check with `--record`, the own checks (`make metrics`), the scan shift and the well rules on the real SRAM layout (`make drc-wells`) on the final database |
 | `make metrics` | the own checks: four-state reset, utilization, clock gating, `core_clk` latency spread, power of the three workloads, macro enable duty, IR drop with BIST |
 | `make handoff` | the hand-off views from the final database into `build/handoff/`: chip GDS, LEF, netlists, SPEF and Liberty for each corner, each mode's SDC, pin list and chain file (doc/integration.rst) |

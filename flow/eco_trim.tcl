@@ -23,9 +23,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # PARASITICS
-# Ground and coupling capacitance take each corner's spread as sign-off does, and resistance stays nominal. The
-# first extraction reads sign-off's slacks. The second, on the routed result, has read setup about 0.44 ns worse
-# than sign-off at the slow corner, so the round's closing report is a guide only.
+# Ground and coupling capacitance take each corner's spread as sign-off does, and resistance stays nominal.
 define_process_corner -ext_model_index 0 X
 proc extract_corners {} {
   foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
@@ -493,8 +491,8 @@ global_connect
 check_placement
 
 # RESULT
-extract_corners
-report_corners
+# No extraction follows the router here: extract_parasitics drops the router's patch wires, and the database written
+# after it broke the minimum area rules on Metal2 to Metal4 thousands of times.
 exec cp $source/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

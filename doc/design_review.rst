@@ -170,8 +170,10 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
      - must fix
      - Measured in run signoff-gates, the first with the gates: idle standard-cell power 12.0% of full load (20.6%
        before), core_clk latency spread 1.168 ns against the 1.0 ns aim, setup -0.244 ns on the BIST data fanout
-       and hold -0.109 ns at the pipeline enable's scan input, both repaired by the fourth ECO round.
-     - ``make metrics`` (idle power, clock latency) and sign-off timing, runs signoff-gates and signoff-close
+       and hold -0.109 ns at the pipeline enable's scan input, both repaired by the fourth ECO round. The fifth
+       round trims the latency spread to 0.852 ns on the routed wires.
+     - ``make metrics`` (idle power, clock latency) and sign-off timing, runs signoff-gates, signoff-close and
+       signoff-trim
    * - RV-2
      - The output buffer's write-side reset synchronizer is still clocked by the root ``core_clk``, so the always-on
        tree may have to reach the east end of the band for two flops.
@@ -209,8 +211,9 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
      - should fix
      - Open in the RTL. In run signoff-gates sign-off's clocks check failed on it: the vid_clk port registers were
        clocked 1.72 to 2.40 ns against the clock's mean of 2.99 ns, which allows 0.556 ns. The fourth ECO round
-       (flow/eco_close.tcl) delays the early port registers' clocks to the mean.
-     - sign-off's clocks check on the port registers, run signoff-close
+       (flow/eco_close.tcl) delays the early port registers' clocks to the mean, and the fifth (flow/eco_trim.tcl)
+       the last flop of the video scan chain, a port register in ``shift``.
+     - sign-off's clocks check on the port registers, runs signoff-close and signoff-trim
    * - RV-8
      - The core chains start at bank column flops near the ``vid_prev`` pads, which now sit behind the pipeline gate, so
        shift hold at the chain heads needs more delay.

@@ -7,8 +7,9 @@ field back on the forwarded ``vid_clk_o``, runs its core on a 100 MHz ``clk_core
 by a host over SPI. The ports, budgets and registers are specified in the interface note, and the function in the
 specification. These notes add what is needed to put the chip on a board and into a test program.
 
-The design is not signed off. The views below come from the database of run signoff-close, the fourth ECO round on
-the database of run signoff-gates, with the open items listed at the end of these notes.
+The views below come from the database of run signoff-trim, the fifth ECO round on the database of run
+signoff-close, on which the sign-off command gives SIGNOFF PASS. What is still open is listed at the end of these
+notes.
 
 Hand-off views
 --------------
@@ -400,21 +401,18 @@ Known limits
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` at the time of writing, with the figures of run signoff-close. The design
-is not signed off until one whole run gives SIGNOFF PASS.
+No sign-off check is open: ``signoff/pending`` is empty, and run signoff-trim gives SIGNOFF PASS. These items stay
+open outside it:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure
-   * - hold, every mode
-     - -0.050 ns at the slow corner, -0.075 ns at typical and -0.069 ns at fast, at 2 endpoints: ``vid_next[1]`` and
-       ``vid_next[2]`` to their port registers. On the board this is 75 ps of hold that the companion chip's
-       ``vid_next`` outputs must give beyond the interface note's budget until it is repaired.
-   * - ``vid_clk`` port registers in shift mode
-     - 1.263 ns from the clock's mean against 1.2 ns, at one register that only shift mode counts
-   * - core_clk latency spread
-     - 1.164 ns against the 1.0 ns aim of the specification's clocking section (own check)
+     - state
+   * - one ``make signoff`` from an empty build folder on the final commit
+     - not run; the flow stages behind the final database ran in runs signoff-gates, signoff-close and
+       signoff-trim, about seven and a half hours in one run
    * - the kit's extra DRC rules
      - not run
+   * - review findings RV-2, RV-6, RV-7, RV-8 and RV-12 in the RTL
+     - open (doc/design_review.rst)

@@ -422,8 +422,18 @@ tree. The video port registers therefore stay out of the capture region, on the 
 regional gates: ``vid_prev`` and the phase flags with no gate, ``vid_next`` and ``vid_vec`` behind the
 register-level gate that synthesis makes from their hold enables. The port registers must still lie within 3% of
 the period (0.556 ns) of the clock's mean arrival over all its sinks, and the capture region and the FIFO words lie
-deeper in the tree than they do. The last ECO round (flow/eco_close.tcl) therefore delays each port register clocked
-more than 0.3 ns before that mean with a chain of buffers on its clock pin, and the input data by as much for hold.
+deeper in the tree than they do. The fourth ECO round (flow/eco_close.tcl) therefore delays each port register
+clocked more than 0.3 ns before that mean with a chain of buffers on its clock pin, and the input data by as much for
+hold. In ``shift`` the first and last flops of each scan chain are port registers too, with 3% of the 40 ns period,
+and the fifth round (flow/eco_trim.tcl) delays the video chain's last flop (``u_out_fmt.y_hold[3]``) the same way.
+
+The routing and the ECO rounds widen the ``core_clk`` spread that the balance left (0.93 ns on placement parasitics,
+1.164 ns on the routed database of the fourth round). The fifth round trims it on the routed wires. Every highest
+tree cell below a gate whose clock pins all arrive early enough gets a chain of ``sg13g2_buf_1`` ahead of its input,
+until its earliest pin lies 0.9 ns before the latest ``core_clk`` pin. A gate on that list gets an ``sg13g2_buf_4``
+on its output, which then drives its loads, so that no chain stands above a gate. In run signoff-trim the early
+branches were three leaves of the pipeline tree (2,650 pins), the gates of the first four line store columns, two
+``fetch`` branches, the vector unit's gate and two register-level gates.
 ``STATUS.PIPELINE_CLOCK`` and ``STATUS.CONTROL_CLOCK`` let the host and the testbench see the state of the two core
 regions.
 

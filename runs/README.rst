@@ -136,3 +136,13 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 0
      - 0
      - 908,430 cell area
+   * - `signoff-trim <signoff-trim.rst>`_
+     - eb55e68
+     - fifth ECO round on the signoff-close database (``make eco-trim``), chip GDS; ``make signoff`` with every
+       flow stage kept: SIGNOFF PASS, 29 checks
+     - +0.290
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 0
+     - 909,642 cell area

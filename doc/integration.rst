@@ -84,8 +84,8 @@ max and min rule sets place capacitance 11 to 12% above and below nominal, so ``
 coupling capacitance by 1.12 and 0.88 after extraction, as sign-off does (``signoff help timing``). Resistance stays
 nominal at every corner.
 
-The views were checked after ``make handoff`` on the database of run signoff-eco2, and again in part on that of
-run signoff-close:
+The views were checked after ``make handoff`` on the database of run signoff-eco2, and again in part on those of
+runs signoff-close and signoff-trim:
 
 - signoff-eco2: the LEF reads back as a 4040 x 1850 um block with 50 pins, and each Liberty model as one cell with
   46 signal pins, 4 supply pins and 5 buses. ``einbeck.v`` is byte for byte the flow's ``6_final.v``, and the
@@ -99,6 +99,11 @@ run signoff-close:
   and -0.075 ns at typical, +5.935 and -0.069 ns at fast. The hold figures are sign-off's on the same database, so
   the SPEF and Liberty of each corner time the chip as sign-off does. The read-back of the LEF, netlist, SPEF and
   SDC was not repeated on this database.
+- signoff-trim: ``make handoff`` wrote all 18 files in 112 s at three threads from the final database at commit
+  8dba90c, the pin list matched ``doc/pin_list.rst`` and the chain file held 10 chains with all 7,818 scan flops.
+  The timing model sessions report +0.290 and +0.058 ns at the slow corner, +3.908 and +0.040 ns at typical, and
+  +5.996 and +0.027 ns at fast, which are sign-off's setup and hold figures on the same database. The read-back of
+  the LEF, netlist, SPEF and SDC was not repeated.
 
 Pads
 ----

@@ -126,6 +126,11 @@ The fifth round gave the same cells, buffers and router passes in the second and
 figures of the whole run equal those of the check on the second version's database. The sign-off command took 61
 minutes at 12 threads.
 
-Own checks of ``make signoff`` on the final database: four-state reset passes, utilization 52.68% placed and 60.68%
-final, 98.44% of flops gated, core_clk latency spread 0.852 ns (3.706 to 4.558 ns). The power workloads, macro
-enable duty, IR drop with BIST, scan shift and well rules were still running when this record was written.
+Own checks of ``make signoff`` on the final database (``make metrics``: 7 passed, 0 failed): four-state reset
+passes, utilization 52.68% placed and 60.68% final, 98.44% of flops gated, core_clk latency spread 0.852 ns (3.706
+to 4.558 ns), idle standard-cell power 12.7% of full load (1.975 of 15.585 mW), pass-through 33.6% (cells) and 29.9%
+(core), busiest bank enabled in 2.81% of cycles, IR drop with BIST 0.220% on VDD and 0.195% on VSS. The scan shift
+passed 256 bits through each of the ten chains of the final netlist. The metrics copy of the database records
+"with local changes": ``--record`` had rewritten ``runs/signoff.csv`` before it.
+
+WELLS_LINE

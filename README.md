@@ -54,14 +54,14 @@ power (commit f66d8fc) and the output buffer's stop at 9 free entries for the 2,
 | DRC with density, LVS | clean | DRC 0 markers, 46 pad exit markers noted and not counted; LVS 25 of 25 items. The kit's extra rules are not run | signoff-trim |
 | static IR drop, workload | at most 1.6% per core rail | 1.11 mV (0.093%) | signoff-trim |
 | power, interpolated workload | reported | 34.1 mW in all, 17.2 mW of it in pads and 5.8 mW in SRAMs | signoff-trim |
-| idle standard-cell power | at most 15% of full load | 12.7% (1.969 of 15.541 mW); 20.6% before the regional gates | `make metrics-power`, signoff-close |
-| pass-through standard-cell and core power | at most 45% of full load | 33.5% and 29.8% | `make metrics-power`, signoff-close |
-| line-buffer macro enable in pass-through | under 5% of core cycles | 2.81% for the busiest bank | `make metrics-macro-enable`, signoff-close |
-| static IR drop with BIST running | at most 1.6% per core rail | 0.220% VDD, 0.195% VSS | `make metrics-ir-bist`, signoff-close |
+| idle standard-cell power | at most 15% of full load | 12.7% (1.975 of 15.585 mW); 20.6% before the regional gates | `make metrics-power`, signoff-trim |
+| pass-through standard-cell and core power | at most 45% of full load | 33.6% and 29.9% | `make metrics-power`, signoff-trim |
+| line-buffer macro enable in pass-through | under 5% of core cycles | 2.81% for the busiest bank | `make metrics-macro-enable`, signoff-trim |
+| static IR drop with BIST running | at most 1.6% per core rail | 0.220% VDD, 0.195% VSS | `make metrics-ir-bist`, signoff-trim |
 | utilization outside macros and halos | 53% at RTL freeze | 52.68% placed; 60.68% in the final database | `make metrics-utilization`, signoff-trim |
 | flops behind clock gates | at least 90% | 98.44% | `make metrics-clock-gating`, signoff-trim |
 | reset, four-state | no control output unknown after reset | 0 unknown outputs, 0 unknown registers | `make metrics-reset`, signoff-trim |
-| scan shift through every chain | all ten chains | 10 of 10 on the final netlist, 256 bits each | `scripts/scan_shift.py`, signoff-close |
+| scan shift through every chain | all ten chains | 10 of 10 on the final netlist, 256 bits each | `make scan-check`, signoff-trim |
 
 What is closed and what is open:
 
@@ -72,9 +72,7 @@ What is closed and what is open:
   drop with BIST, and the scan shift through all ten chains; the hand-off scripts (`make handoff`); CI, 10 of 10
   steps in 30 minutes at two and two threads on a clean clone of 7453862, beside a sign-off run.
 - Open: one `make signoff` from an empty build folder on the final commit (the stages behind the final database ran
-  in three runs, see above). The kit's extra DRC rules are not run. Release 1.0 has not been made yet. The power, macro enable, IR with BIST and
-  scan shift rows still give run signoff-close's figures; their checks on the final database were running when this
-  was written.
+  in three runs, see above). The kit's extra DRC rules are not run. Release 1.0 has not been made yet.
 - Findings of the independent review still open in the RTL (doc/design_review.rst): RV-2, RV-6, RV-7, RV-8 and
   RV-12.
 

@@ -133,4 +133,4 @@ to 4.558 ns), idle standard-cell power 12.7% of full load (1.975 of 15.585 mW), 
 passed 256 bits through each of the ten chains of the final netlist. The metrics copy of the database records
 "with local changes": ``--record`` had rewritten ``runs/signoff.csv`` before it.
 
-WELLS_LINE
+The well rules on the real SRAM layout (``make drc-wells``) were still running when this was written.

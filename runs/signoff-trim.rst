@@ -133,4 +133,5 @@ to 4.558 ns), idle standard-cell power 12.7% of full load (1.975 of 15.585 mW), 
 passed 256 bits through each of the ten chains of the final netlist. The metrics copy of the database records
 "with local changes": ``--record`` had rewritten ``runs/signoff.csv`` before it.
 
-The well rules on the real SRAM layout (``make drc-wells``) were still running when this was written.
+The kit's well rules on the chip GDS with the real SRAM layout (``make drc-wells``) found no marker in 1,361 s.
+``make signoff`` ended with status 0 after 124 minutes.

@@ -69,7 +69,8 @@ What is closed and what is open:
   interface note, design review with two readings of the regional gates, reference model and cases; the testbench
   on the RTL and on both netlists; mutants and coverage above their bars, with coverage in CI; the own checks of
   reset, utilization, clock gating, core_clk latency spread, idle and pass-through power, macro enable duty, IR
-  drop with BIST, and the scan shift through all ten chains; the hand-off scripts (`make handoff`); CI, 10 of 10
+  drop with BIST, the scan shift through all ten chains and the kit's well rules on the real SRAM layout (`make
+  signoff` ended with status 0); the hand-off views (`make handoff`); CI, 10 of 10
   steps in 30 minutes at two and two threads on a clean clone of 7453862, beside a sign-off run.
 - Open: one `make signoff` from an empty build folder on the final commit (the stages behind the final database ran
   in three runs, see above). The kit's extra DRC rules are not run. Release 1.0 has not been made yet.

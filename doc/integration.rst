@@ -8,7 +8,8 @@ by a host over SPI. The ports, budgets and registers are specified in the interf
 specification. These notes add what is needed to put the chip on a board and into a test program.
 
 The views below come from the database of run signoff-trim, the fifth ECO round on the database of run
-signoff-close, on which the sign-off command gives SIGNOFF PASS. What is still open is listed at the end of these
+signoff-close, on which the sign-off command gives SIGNOFF PASS. Release 1.0 (commit 8dba90c) hands off these views,
+and its release run also gives SIGNOFF PASS (runs/release-1.0.rst). What is still open is listed at the end of these
 notes.
 
 Hand-off views

@@ -146,3 +146,12 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 0
      - 0
      - 909,642 cell area
+   * - `release-1.0 <release-1.0.rst>`_
+     - 8dba90c
+     - ``make handoff`` and ``signoff run --release`` on the signoff-trim database: SIGNOFF PASS, 30 checks
+     - +0.290
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 0
+     - 909,642 cell area

@@ -11,9 +11,11 @@ configures it over SPI.
 
 ## Status
 
-Run signoff-trim gives **SIGNOFF PASS** at einbeck: 29 checks pass, none is pending, and frozen, rebuilt, levels,
-faults and record have nothing to judge (record wrote runs/signoff.csv). Three runs stand behind the figures
-(runs/README.rst):
+**Release 1.0 is commit 8dba90c.** Its release run (`signoff run signoff/einbeck.toml --release`, after `make
+signoff` and `make handoff`, runs/release-1.0.rst) gives **SIGNOFF PASS** at einbeck with 30 checks, and none is
+pending. Run signoff-trim's `make signoff` at eb55e68 gave SIGNOFF PASS with 29 checks and every own check passing.
+The release run's figures equal that run's, so the table gives them under signoff-trim. Three runs stand behind the
+database (runs/README.rst):
 
 - `signoff-gates`: `make signoff` from an empty build folder at commit f66d8fc (the regional clock gates, the
   balanced core_clk tree, the keep-out above the vector store, the pad strap notch fill and three ECO rounds).
@@ -61,11 +63,13 @@ power (commit f66d8fc) and the output buffer's stop at 9 free entries for the 2,
 | utilization outside macros and halos | 53% at RTL freeze | 52.68% placed; 60.68% in the final database | `make metrics-utilization`, signoff-trim |
 | flops behind clock gates | at least 90% | 98.44% | `make metrics-clock-gating`, signoff-trim |
 | reset, four-state | no control output unknown after reset | 0 unknown outputs, 0 unknown registers | `make metrics-reset`, signoff-trim |
+| well rules on the real SRAM layout | no marker | none | `make drc-wells`, signoff-trim |
 | scan shift through every chain | all ten chains | 10 of 10 on the final netlist, 256 bits each | `make scan-check`, signoff-trim |
 
 What is closed and what is open:
 
-- Closed: every check of the sign-off command (SIGNOFF PASS in run signoff-trim, no pending row); specification,
+- Closed: every check of the sign-off command (SIGNOFF PASS in run signoff-trim and in the release run, no pending
+  row); release 1.0 with its hand-off views; specification,
   interface note, design review with two readings of the regional gates, reference model and cases; the testbench
   on the RTL and on both netlists; mutants and coverage above their bars, with coverage in CI; the own checks of
   reset, utilization, clock gating, core_clk latency spread, idle and pass-through power, macro enable duty, IR
@@ -73,7 +77,7 @@ What is closed and what is open:
   signoff` ended with status 0); the hand-off views (`make handoff`); CI, 10 of 10
   steps in 30 minutes at two and two threads on a clean clone of 7453862, beside a sign-off run.
 - Open: one `make signoff` from an empty build folder on the final commit (the stages behind the final database ran
-  in three runs, see above). The kit's extra DRC rules are not run. Release 1.0 has not been made yet.
+  in three runs, see above). The kit's extra DRC rules are not run.
 - Findings of the independent review still open in the RTL (doc/design_review.rst): RV-2, RV-6, RV-7, RV-8 and
   RV-12.
 

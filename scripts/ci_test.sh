@@ -6,6 +6,9 @@ cd "$(dirname "$0")/.."
 
 THREADS_FLOW=${THREADS_FLOW:-8}
 THREADS_SIGNOFF=${THREADS_SIGNOFF:-6}
+# Every flow stage's stamp holds its thread count, so the checks that need the placed database must see the same
+# count as the step that placed it; without it they placed the design a second time at the default count.
+export FLOW_THREADS=$THREADS_FLOW
 LOGS=build/ci
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -26,7 +29,7 @@ step() {
 # FLOW AND ITS CHECKS
 # The flow and the checks that need its placed database run beside the testbench.
 (
-  step flow make place FLOW_THREADS="$THREADS_FLOW"
+  step flow make place
   step flow-checks make flow-checks
   step early make flow-early
   step floorplan make check-floorplan

@@ -128,44 +128,44 @@ finish: route
 	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),route,$(FLOW_RESULTS)/6_final.odb,\
 		$(FLOW_ORFS) do-finish)
 
-# The ECO repairs the routed database with placement estimates in a variant of its own, and the final report and
-# GDS are made again there.
+# The ECO repairs the routed database with placement estimates in a variant of its own, and the final report is made
+# again there. Each round reads the round before's database, SDC and SPEF; only the last round merges a GDS.
 eco: finish
-	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),finish,$(FLOW_ECO_RESULTS)/6_final.gds,\
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),finish,$(FLOW_ECO_RESULTS)/6_final.odb,\
 		for corner in slow fast; do \
 			CORNER=$$corner ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
 			openroad -no_splash -exit flow/vid_out_timing.tcl | grep '^VID_OUT' || exit 1; \
 		done > $(FLOW_ABS)/vid_out_timing.txt && \
 		VID_OUT_TIMING=$(FLOW_ABS)/vid_out_timing.txt \
 		ECO_SOURCE=$(FLOW_RESULTS) $(FLOW_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) \
-		RUN_LOG_NAME_STEM=5_4_eco run && $(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
+		RUN_LOG_NAME_STEM=5_4_eco run && $(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report)
 
 # A second round on the first one's extracted parasitics (variant eco_extracted): repair of slew, capacitance and
 # setup, then hold delays sized per corner.
 eco-extracted: eco
-	$(call flow_stage,eco_extracted,$(FLOW_ECO_EXTRACTED_INPUTS),eco,$(FLOW_ECO_EXTRACTED_RESULTS)/6_final.gds,\
+	$(call flow_stage,eco_extracted,$(FLOW_ECO_EXTRACTED_INPUTS),eco,$(FLOW_ECO_EXTRACTED_RESULTS)/6_final.odb,\
 		ECO_SOURCE=$(FLOW_ECO_RESULTS) $(FLOW_ORFS) FLOW_VARIANT=eco_extracted \
 		RUN_SCRIPT=$(abspath flow/eco_extracted.tcl) RUN_LOG_NAME_STEM=5_5_eco_extracted run && \
-		$(FLOW_ORFS) FLOW_VARIANT=eco_extracted do-6_final.sdc do-6_report do-gds)
+		$(FLOW_ORFS) FLOW_VARIANT=eco_extracted do-6_final.sdc do-6_report)
 
 # A third round sizes cells in place on the second one's parasitics and puts hold delay beside the late pins.
 eco-final: eco-extracted
-	$(call flow_stage,eco_final,$(FLOW_ECO_FINAL_INPUTS),eco_extracted,$(FLOW_ECO_FINAL_RESULTS)/6_final.gds,\
+	$(call flow_stage,eco_final,$(FLOW_ECO_FINAL_INPUTS),eco_extracted,$(FLOW_ECO_FINAL_RESULTS)/6_final.odb,\
 		ECO_SOURCE=$(FLOW_ECO_EXTRACTED_RESULTS) $(FLOW_ORFS) FLOW_VARIANT=eco_final \
 		RUN_SCRIPT=$(abspath flow/eco_final.tcl) RUN_LOG_NAME_STEM=5_6_eco_final run && \
 		ECO_SOURCE=$(FLOW_ECO_EXTRACTED_RESULTS) $(FLOW_ORFS) FLOW_VARIANT=eco_final \
 		RUN_SCRIPT=$(abspath flow/eco_final_antenna.tcl) RUN_LOG_NAME_STEM=5_6_eco_final_antenna run && \
-		$(FLOW_ORFS) FLOW_VARIANT=eco_final do-6_final.sdc do-6_report do-gds)
+		$(FLOW_ORFS) FLOW_VARIANT=eco_final do-6_final.sdc do-6_report)
 
 # A fourth round repairs on each corner's extraction with sign-off's spread, balances the video port registers and
 # gives its final database and GDS.
 eco-close: eco-final
-	$(call flow_stage,eco_close,$(FLOW_ECO_CLOSE_INPUTS),eco_final,$(FLOW_ECO_CLOSE_RESULTS)/6_final.gds,\
+	$(call flow_stage,eco_close,$(FLOW_ECO_CLOSE_INPUTS),eco_final,$(FLOW_ECO_CLOSE_RESULTS)/6_final.odb,\
 		ECO_SOURCE=$(FLOW_ECO_FINAL_RESULTS) $(FLOW_ORFS) FLOW_VARIANT=eco_close \
 		RUN_SCRIPT=$(abspath flow/eco_close.tcl) RUN_LOG_NAME_STEM=5_7_eco_close run && \
 		ECO_SOURCE=$(FLOW_ECO_FINAL_RESULTS) $(FLOW_ORFS) FLOW_VARIANT=eco_close \
 		RUN_SCRIPT=$(abspath flow/eco_final_antenna.tcl) RUN_LOG_NAME_STEM=5_7_eco_close_antenna run && \
-		$(FLOW_ORFS) FLOW_VARIANT=eco_close do-6_final.sdc do-6_report do-gds)
+		$(FLOW_ORFS) FLOW_VARIANT=eco_close do-6_final.sdc do-6_report)
 
 # A fifth round times all three corners on the routed wires, and mends hold and the scan chain ends' clocks there.
 eco-trim: eco-close

@@ -155,3 +155,24 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 0
      - 0
      - 909,642 cell area
+   * - `antenna-strict <antenna-strict.rst>`_
+     - 63dcb7d build folder
+     - probe: strict copy of the kit's antenna deck on the chip GDS of run signoff-trim, by hand outside the flow
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 10 antenna markers on one net (ratio 202.45 against 200; 220 allowed by the sign-off help); not a sign-off
+       check
+     - not recorded
+   * - `rebuild-empty <rebuild-empty.rst>`_
+     - 63dcb7d; 63a5c62
+     - ``make signoff`` from an empty build folder, twice: ended by a machine restart in the first ECO round (stage
+       databases to the final report byte-identical to run signoff-trim's), then by the end of the session in the
+       fourth ECO round; sign-off not reached
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not recorded

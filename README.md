@@ -32,7 +32,10 @@ The flow stages behind the final database did not all run in one `make` from an 
 the third ECO round ran so in run signoff-gates, the fourth round was started by hand with `make`'s commands and
 its stamp written as `make` writes it, and the fifth ran as `make eco-trim`. Each stage is deterministic at a fixed
 thread count (the fifth round gave the same cells, buffers and router passes twice), but one `make signoff` from
-an empty build folder has not been run on this commit; it takes about seven and a half hours at 12 threads. The sign-off
+an empty build folder has not been run to its end. Two attempts (runs/rebuild-empty.rst) were ended, by a restart
+of the machine and by the end of a session's time; the first gave stage databases byte-identical to run
+signoff-trim's up to the final report before the ECO rounds. The whole run takes about 6 h 45 min at 12 threads,
+more than a session allows. The sign-off
 configuration leaves out the kit's extra DRC rules, as a release does above 10,000 cells (runs/signoff-rerun.rst).
 The RTL changed after the freeze at 9f5740f for reasons from reviews and reports: the regional clock gates for idle
 power (commit f66d8fc) and the output buffer's stop at 9 free entries for the 2,880-cycle lines.
@@ -75,9 +78,14 @@ What is closed and what is open:
   reset, utilization, clock gating, core_clk latency spread, idle and pass-through power, macro enable duty, IR
   drop with BIST, the scan shift through all ten chains and the kit's well rules on the real SRAM layout (`make
   signoff` ended with status 0); the hand-off views (`make handoff`); CI, 10 of 10
-  steps in 30 minutes at two and two threads on a clean clone of 7453862, beside a sign-off run.
+  steps in 27 minutes at two and two threads on a clean clone of 4108741 with an empty HOME, beside a flow run.
 - Open: one `make signoff` from an empty build folder on the final commit (the stages behind the final database ran
-  in three runs, see above). The kit's extra DRC rules are not run.
+  in three runs, see above; two attempts from empty did not reach the sign-off command, runs/rebuild-empty.rst).
+  The kit's extra DRC rules are not run.
+- Weakness found by a probe: a strict copy of the kit's antenna deck on the signed-off chip GDS
+  (runs/antenna-strict.rst) finds one net at ratio 202.45 against 200, the SRAM data input `head_data[51]` of line
+  store column 0 through its hold delay cell; the sign-off help lets a ratio up to 220 stand. It is not a sign-off
+  check and was left as it is.
 - Findings of the independent review still open in the RTL (doc/design_review.rst): RV-2, RV-6, RV-7, RV-8 and
   RV-12.
 

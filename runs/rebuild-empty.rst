@@ -57,9 +57,12 @@ stage was compared byte for byte.
    * - ECO round 3 (``eco_final``, with its antenna pass)
      - 14:08
      - 49
-   * - ECO round 4 (``eco_close``)
+   * - ECO round 4 (``eco_close``, with its antenna pass)
+     - 15:07
+     - 59
+   * - ECO round 5 (``eco_trim``)
      - not ended
-     - stopped at the end of the session
+     - stopped at the end of the session, after 16:02
 
 Synthesis to the end of the third ECO round took 2 h 46 min; the same stages took about 3 h 36 min in the first
 attempt, which shared the cores.
@@ -91,8 +94,8 @@ database. The router's lines (logs ``5_4_eco.log``, ``5_5_eco_extracted.log``, `
      - 18 min 16 s
    * - 4
      - 3,285
-     - not reached
-     -
+     - not read
+     - not read
 
 Each of the first three iterations walks the whole die at about 3.5 minutes an iteration at 12 threads, however few
 nets were opened, and the repair of antennas calls the router again. A few hundred opened nets give thousands of

@@ -38,12 +38,21 @@ test:
 # database. Every part runs, and the target fails if any of them did.
 SIGNOFF_OUT ?= build/signoff/final
 
+# The sign-off command and the own checks only read the final database, so they run side by side; the own checks'
+# lines go to a log that is printed when they end.
+SIGNOFF_THREADS ?= $(THREADS)
+OWN_CHECKS_LOG ?= build/signoff/own-checks.log
 signoff: gds
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory metrics || status=1; \
-	$(MAKE) --no-print-directory scan-check SCAN_ODB=$(FLOW_FINAL_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory drc-wells || status=1; \
+	@mkdir -p $(dir $(OWN_CHECKS_LOG)); \
+	( own=0; \
+	  $(MAKE) --no-print-directory metrics || own=1; \
+	  $(MAKE) --no-print-directory scan-check SCAN_ODB=$(FLOW_FINAL_RESULTS)/6_final.odb || own=1; \
+	  $(MAKE) --no-print-directory drc-wells || own=1; \
+	  exit $$own ) > $(OWN_CHECKS_LOG) 2>&1 & own_pid=$$!; \
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
+	wait $$own_pid || { status=1; echo "own checks failed"; }; \
+	echo "own checks (log $(OWN_CHECKS_LOG)):"; cat $(OWN_CHECKS_LOG); \
 	exit $$status
 
 # FLOW CHECKS

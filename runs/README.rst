@@ -169,10 +169,20 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 63dcb7d; 63a5c62
      - ``make signoff`` from an empty build folder, twice: ended by a machine restart in the first ECO round (stage
        databases to the final report byte-identical to run signoff-trim's), then by the end of the session in the
-       fourth ECO round; sign-off not reached
+       fifth ECO round; sign-off not reached
      - not read
      - not read
      - not read
      - not read
      - not run
      - not recorded
+   * - `signoff-empty <signoff-empty.rst>`_
+     - 28b2129
+     - ``make signoff`` from an empty build folder, every stage in one ``make`` (3 h 02 min): SIGNOFF PASS, 29
+       checks; every own check passes
+     - +0.253
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 909,795 cell area

@@ -111,3 +111,12 @@ GDS, about 60 minutes of ``signoff run`` and about 60 minutes of the project's o
 after another. A session's time allows a run that ends within about 6 hours, so the run does not yet fit in one
 session. Running the project's own checks beside ``signoff run``, or a router pass that keeps to the opened nets,
 would bring it within that; neither was tried.
+
+Third attempt
+-------------
+
+The third attempt, at commit 28b2129 with the own checks beside ``signoff run``, ran to its end in 3 h 02 min with
+SIGNOFF PASS and every own check passing: run signoff-empty (signoff-empty.rst). Its ECO rounds took about half the
+time that they took in the second attempt, with the same router violation counts, so the estimate above was wrong
+for the machine that ran it.
+

@@ -7,10 +7,11 @@ field back on the forwarded ``vid_clk_o``, runs its core on a 100 MHz ``clk_core
 by a host over SPI. The ports, budgets and registers are specified in the interface note, and the function in the
 specification. These notes add what is needed to put the chip on a board and into a test program.
 
-The views below come from the database of run signoff-trim, the fifth ECO round on the database of run
-signoff-close, on which the sign-off command gives SIGNOFF PASS. Release 1.0 (commit 8dba90c) hands off these views,
-and its release run also gives SIGNOFF PASS (runs/release-1.0.rst). What is still open is listed at the end of these
-notes.
+The views below come from the database of run signoff-empty, which ``make signoff`` built from an empty build
+folder and on which the sign-off command gives SIGNOFF PASS. Release 1.1 (commit a098e28) hands off these views, and
+its release run also gives SIGNOFF PASS (runs/release-1.1.rst). Release 1.0 (commit 8dba90c) handed off the views of
+run signoff-trim's database, whose flow stages did not all run in one ``make`` (runs/release-1.0.rst). What is still
+open is listed at the end of these notes.
 
 Hand-off views
 --------------
@@ -105,6 +106,10 @@ runs signoff-close and signoff-trim:
   The timing model sessions report +0.290 and +0.058 ns at the slow corner, +3.908 and +0.040 ns at typical, and
   +5.996 and +0.027 ns at fast, which are sign-off's setup and hold figures on the same database. The read-back of
   the LEF, netlist, SPEF and SDC was not repeated.
+- signoff-empty: ``make handoff`` wrote all 18 files in 58 s at three threads from the final database at commit
+  a098e28, the pin list is byte for byte ``doc/pin_list.rst``, and the chain file held 10 chains with all 7,818 scan flops. The timing model sessions report +0.253 and +0.069
+  ns at the slow corner, +3.884 and +0.044 ns at typical, and +5.979 and +0.033 ns at fast, which are sign-off's
+  setup and hold figures on the same database. The read-back of the LEF, netlist, SPEF and SDC was not repeated.
 
 Pads
 ----
@@ -407,7 +412,7 @@ Known limits
 Open items
 ----------
 
-No sign-off check is open: ``signoff/pending`` is empty, and run signoff-trim gives SIGNOFF PASS. These items stay
+No sign-off check is open: ``signoff/pending`` is empty, and run signoff-empty gives SIGNOFF PASS. These items stay
 open outside it:
 
 .. list-table::
@@ -416,8 +421,8 @@ open outside it:
    * - item
      - state
    * - one ``make signoff`` from an empty build folder
-     - closed by run signoff-empty at commit 28b2129: SIGNOFF PASS and every own check, 3 h 02 min. Its database
-       differs a little from run signoff-trim's, which release 1.0 holds (runs/signoff-empty.rst)
+     - closed by run signoff-empty at commit 28b2129: SIGNOFF PASS and every own check, 3 h 02 min; release 1.1
+       holds its database (runs/signoff-empty.rst)
    * - the kit's extra DRC rules
      - not run
    * - review findings RV-2, RV-6, RV-7, RV-8 and RV-12 in the RTL

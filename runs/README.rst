@@ -186,3 +186,13 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 0
      - 0
      - 909,795 cell area
+   * - `release-1.1 <release-1.1.rst>`_
+     - a098e28
+     - ``make handoff`` and ``signoff run --release`` on the signoff-empty database: SIGNOFF PASS, 30 checks,
+       record 16 of 16
+     - +0.253
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 909,795 cell area

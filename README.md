@@ -17,13 +17,14 @@ synthesis through five ECO rounds to the chip GDS, in 2 h 23 min, then gave **SI
 checks and none pending, and every own check passed; the target ended with status 0 after 3 h 02 min. The figures
 in the table below come from that run unless a row names another.
 
-**Release 1.0 is commit 8dba90c.** Its release run (`signoff run signoff/einbeck.toml --release`, after `make
-signoff` and `make handoff`, runs/release-1.0.rst) gave SIGNOFF PASS with 30 checks on the database of run
-signoff-trim (commit eb55e68). That database came from three runs: synthesis to the third ECO round from empty
-(run signoff-gates), the fourth round started by hand with `make`'s commands (run signoff-close), and the fifth by
-`make eco-trim` (run signoff-trim). The database of run signoff-empty differs from it a little (setup +0.253 against
-+0.290 ns, hold +0.033 against +0.027 ns, 153 um2 more cell area; runs/signoff-empty.rst); the stage where they part
-was not found, and no release has been made from the database of run signoff-empty. The sign-off configuration
+**Release 1.1 is commit a098e28.** It holds the database of run signoff-empty: `make handoff` wrote the hand-off
+views, and its release run (`signoff run signoff/einbeck.toml --release`, runs/release-1.1.rst) gave SIGNOFF PASS
+with 30 checks and its record check 16 of 16 against runs/signoff.csv. Release 1.0 (commit 8dba90c,
+runs/release-1.0.rst) held the database of run signoff-trim (commit eb55e68), which came from three runs: synthesis
+to the third ECO round from empty (run signoff-gates), the fourth round started by hand with `make`'s commands (run
+signoff-close), and the fifth by `make eco-trim` (run signoff-trim). The database of run signoff-empty differs from
+it a little (setup +0.253 against +0.290 ns, hold +0.033 against +0.027 ns, 153 um2 more cell area;
+runs/signoff-empty.rst); the stage where they part was not found. The sign-off configuration
 leaves out the kit's extra DRC rules, as a release does above 10,000 cells (runs/signoff-rerun.rst). The RTL changed
 after the freeze at 9f5740f for reasons from reviews and reports: the regional clock gates for idle power (commit
 f66d8fc) and the output buffer's stop at 9 free entries for the 2,880-cycle lines.
@@ -60,15 +61,15 @@ f66d8fc) and the output buffer's stop at 9 free entries for the 2,880-cycle line
 What is closed and what is open:
 
 - Closed: one `make signoff` from an empty build folder at 28b2129 (run signoff-empty): every check of the sign-off
-  command (SIGNOFF PASS, no pending row) and every own check, `make signoff` status 0. Also SIGNOFF PASS in run
-  signoff-trim and in the release run of release 1.0, with its hand-off views (`make handoff`); specification,
+  command (SIGNOFF PASS, no pending row) and every own check, `make signoff` status 0. Release 1.1 on that
+  database, with its hand-off views (`make handoff`) and its release run (SIGNOFF PASS, 30 checks); earlier SIGNOFF
+  PASS in run signoff-trim and in the release run of release 1.0; specification,
   interface note, design review with two readings of the regional gates, reference model and cases; the testbench
   on the RTL and on both netlists; mutants and coverage above their bars, with coverage in CI; the own checks of
   reset, utilization, clock gating, core_clk latency spread, idle and pass-through power, macro enable duty, IR
   drop with BIST, the scan shift through all ten chains and the kit's well rules on the real SRAM layout; CI, 10 of
   10 steps in 27 minutes at two and two threads on a clean clone of 4108741 with an empty HOME, beside a flow run.
-- Open: the kit's extra DRC rules are not run. Release 1.0 holds the database of run signoff-trim, not the one that
-  `make signoff` now rebuilds from empty (both signed off; they differ a little, see Status).
+- Open: the kit's extra DRC rules are not run.
 - Noticed and left as it is: `make -n signoff` executes the `signoff` target's recipe, since its one shell line
   holds `$(MAKE)`, and so starts the sign-off command (runs/signoff-empty.rst, notes).
 - Weakness found by a probe: a strict copy of the kit's antenna deck on the chip GDS of run signoff-trim

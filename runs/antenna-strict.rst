@@ -52,3 +52,13 @@ input: its long Metal3 run ends on the delay cell's small input gate, and the fl
 SRAM pins (``macro_diode_76`` on this one's output net).
 
 The kit's unmodified ``antenna.drc`` was not run on its own in this probe.
+
+Again on the chip GDS of run signoff-empty
+------------------------------------------
+
+The same strict copy, made again with the help's three edits, on the chip GDS of run signoff-empty (release 1.1,
+sha256 ``f6d21a37...e7ce036e``) at three threads, alone with a CI run on the machine: 12 min 39 s. 10 markers, at
+the same two gate polygons (x 1001.90 to 1002.03 um, y 1131.025 to 1131.445 and 1132.99 to 1133.41 um), Ant.b on
+Metal3 to TopMetal2, no diode on the net, cumulative ratio 202.22 (Metal3 alone 197.02). The net was not named again
+from the database; the place is the one found above. It stays a weakness within the 220 that the help lets stand.
+

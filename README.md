@@ -67,14 +67,16 @@ What is closed and what is open:
   interface note, design review with two readings of the regional gates, reference model and cases; the testbench
   on the RTL and on both netlists; mutants and coverage above their bars, with coverage in CI; the own checks of
   reset, utilization, clock gating, core_clk latency spread, idle and pass-through power, macro enable duty, IR
-  drop with BIST, the scan shift through all ten chains and the kit's well rules on the real SRAM layout; CI, 10 of
-  10 steps in 27 minutes at two and two threads on a clean clone of 4108741 with an empty HOME, beside a flow run.
+  drop with BIST, the scan shift through all ten chains and the kit's well rules on the real SRAM layout; CI (`.ci/run`), 10 of
+  10 steps in 9 min 36 s at six and six threads on a clean clone of b9ef296 with an empty HOME, beside an antenna
+  probe; 27 minutes at two and two threads on 4108741.
 - Open: the kit's extra DRC rules are not run.
 - Noticed and left as it is: `make -n signoff` executes the `signoff` target's recipe, since its one shell line
   holds `$(MAKE)`, and so starts the sign-off command (runs/signoff-empty.rst, notes).
 - Weakness found by a probe: a strict copy of the kit's antenna deck on the chip GDS of run signoff-trim
   (runs/antenna-strict.rst) finds one net at ratio 202.45 against 200, the SRAM data input `head_data[51]` of line
-  store column 0 through its hold delay cell; the sign-off help lets a ratio up to 220 stand. It is not a sign-off
+  store column 0 through its hold delay cell, and on that of run signoff-empty the same place at 202.22; the
+  sign-off help lets a ratio up to 220 stand. It is not a sign-off
   check and was left as it is.
 - Findings of the independent review still open in the RTL (doc/design_review.rst): RV-2, RV-6, RV-7, RV-8 and
   RV-12.

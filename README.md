@@ -67,9 +67,9 @@ What is closed and what is open:
   interface note, design review with two readings of the regional gates, reference model and cases; the testbench
   on the RTL and on both netlists; mutants and coverage above their bars, with coverage in CI; the own checks of
   reset, utilization, clock gating, core_clk latency spread, idle and pass-through power, macro enable duty, IR
-  drop with BIST, the scan shift through all ten chains and the kit's well rules on the real SRAM layout; CI (`.ci/run`), 10 of
-  10 steps in 9 min 36 s at six and six threads on a clean clone of b9ef296 with an empty HOME, beside an antenna
-  probe; 27 minutes at two and two threads on 4108741.
+  drop with BIST, the scan shift through all ten chains and the kit's well rules on the real SRAM layout; CI
+  (`.ci/run`), 10 of 10 steps in 9 min 36 s at six and six threads on a clean clone of b9ef296 with an empty HOME,
+  beside an antenna probe; 27 minutes at two and two threads on 4108741.
 - Open: the kit's extra DRC rules are not run.
 - Noticed and left as it is: `make -n signoff` executes the `signoff` target's recipe, since its one shell line
   holds `$(MAKE)`, and so starts the sign-off command (runs/signoff-empty.rst, notes).

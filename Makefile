@@ -6,6 +6,10 @@ SIGNOFF ?= signoff
 CONFIG := signoff/einbeck.toml
 THREADS ?= 8
 
+# Sub-makes are started through this name rather than $(MAKE) itself, so that make -n prints their lines and runs
+# nothing.
+SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
 .PHONY: all test model-test cases bench early check-floorplan signoff help
 
 all: place
@@ -45,9 +49,9 @@ OWN_CHECKS_LOG ?= build/signoff/own-checks.log
 signoff: gds
 	@mkdir -p $(dir $(OWN_CHECKS_LOG)); \
 	( own=0; \
-	  $(MAKE) --no-print-directory metrics || own=1; \
-	  $(MAKE) --no-print-directory scan-check SCAN_ODB=$(FLOW_FINAL_RESULTS)/6_final.odb || own=1; \
-	  $(MAKE) --no-print-directory drc-wells || own=1; \
+	  $(SUBMAKE) metrics || own=1; \
+	  $(SUBMAKE) scan-check SCAN_ODB=$(FLOW_FINAL_RESULTS)/6_final.odb || own=1; \
+	  $(SUBMAKE) drc-wells || own=1; \
 	  exit $$own ) > $(OWN_CHECKS_LOG) 2>&1 & own_pid=$$!; \
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) || status=1; \

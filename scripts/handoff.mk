@@ -50,7 +50,7 @@ handoff_run = @mkdir -p $(HANDOFF_BUILD)/logs; start=$$SECONDS; \
 
 handoff:
 	@start=$$SECONDS; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_THREADS) handoff-views \
+	$(SUBMAKE) -j $(HANDOFF_THREADS) handoff-views \
 		&& echo "handoff: $(HANDOFF_BUILD) written in $$((SECONDS - start)) s"
 
 # The committed pin table must be the one of the database handed off.

@@ -26,7 +26,7 @@ METRICS_CHECKS = metrics-reset metrics-utilization metrics-clock-gating metrics-
 metrics:
 	@passed=0; failed=0; \
 	for check in $(METRICS_CHECKS); do \
-		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+		if $(SUBMAKE) $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "$$check failed"; fi; \
 	done; \
 	echo "metrics: $$passed passed, $$failed failed"; \

@@ -32,7 +32,8 @@ f66d8fc) and the output buffer's stop at 9 free entries for the 2,880-cycle line
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | size | about 31,000 cells, at most 62,000 | 30,687 logic cells, 38,569 with buffers and ties | signoff-empty, 28b2129 |
-| throughput, slowest interpolated line | at most 2880 core cycles | 1434 (pan 1355) (`FIGURE line_cycles`); the output buffer holds lines of about 2890 cycles with the stall pattern | signoff-empty; doc/verification.rst |
+| throughput, workload line | at most 2880 core cycles | 1404 (`bench_line_cycles`, the `FIGURE line_cycles` of `test=workload`, which sign-off records) | signoff-empty, 28b2129 |
+| throughput, slowest interpolated line | at most 2880 core cycles | 1434 in `test=stalls` (`bench_max_line_cycles`; pan 1355); the output buffer holds lines of about 2890 cycles with the stall pattern | signoff-empty, 28b2129; doc/verification.rst |
 | testbench | every run passes | 17 of 17 items pass | signoff-empty |
 | mutants | 85% of 30, 70% of 20 in control logic | 93.3% and 90.0% caught; the survivors are listed in doc/verification.rst | signoff-empty |
 | coverage (in CI) | 90% of lines and branches | 99.7% of lines, 99.2% of branches | signoff-empty |
@@ -71,8 +72,6 @@ What is closed and what is open:
   (`.ci/run`), 10 of 10 steps in 9 min 36 s at six and six threads on a clean clone of b9ef296 with an empty HOME,
   beside an antenna probe; 27 minutes at two and two threads on 4108741.
 - Open: the kit's extra DRC rules are not run.
-- Noticed and left as it is: `make -n signoff` executes the `signoff` target's recipe, since its one shell line
-  holds `$(MAKE)`, and so starts the sign-off command (runs/signoff-empty.rst, notes).
 - Weakness found by a probe: a strict copy of the kit's antenna deck on the chip GDS of run signoff-trim
   (runs/antenna-strict.rst) finds one net at ratio 202.45 against 200, the SRAM data input `head_data[51]` of line
   store column 0 through its hold delay cell, and on that of run signoff-empty the same place at 202.22; the

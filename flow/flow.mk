@@ -19,11 +19,12 @@ FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/pad.tcl flow/macro
 	flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl constraints/flow.sdc constraints/einbeck.sdc
 FLOW_PLACE_INPUTS = flow/config.mk flow/fastroute.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl
 
-# A stage runs again only when the content of its inputs, its settings or the stage before it has changed.
+# A stage runs again only when the content of its inputs, its settings or the stage before it has changed. The stamp
+# holds the inputs' hashes alone, without their names, so that it does not change with the checkout's path.
 # $(1) stage, $(2) input files, $(3) stage before, $(4) database, $(5) commands
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@{ sha256sum $(2); $(if $(3),cat $(FLOW_STAMPS)/$(3).sha;) echo '$(FLOW_THREADS) $(FLOW_CELL_AREA)'; } \
+	@{ sha256sum $(2) | cut -d " " -f 1; $(if $(3),cat $(FLOW_STAMPS)/$(3).sha;) echo '$(FLOW_THREADS) $(FLOW_CELL_AREA)'; } \
 		| sha256sum > $(FLOW_STAMPS)/$(1).want
 	@if cmp -s $(FLOW_STAMPS)/$(1).want $(FLOW_STAMPS)/$(1).sha && test -f $(4); then \
 		echo "$(1): inputs unchanged, keeping $(4)"; \
@@ -106,11 +107,15 @@ FLOW_ECO_CLOSE_INPUTS = flow/config.mk flow/eco_close.tcl flow/eco_final_antenna
 FLOW_ECO_CLOSE_RESULTS := $(FLOW_ABS)/orfs/results/ihp-sg13g2/einbeck/eco_close
 FLOW_ECO_TRIM_INPUTS = flow/config.mk flow/eco_trim.tcl
 FLOW_ECO_TRIM_RESULTS := $(FLOW_ABS)/orfs/results/ihp-sg13g2/einbeck/eco_trim
-FLOW_FINAL_RESULTS := $(FLOW_ECO_TRIM_RESULTS)
+FLOW_ECO_HOLD_INPUTS = flow/config.mk flow/eco_hold.tcl flow/eco_hold_extract.tcl flow/eco_hold_timing.tcl \
+	constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/einbeck.sdc constraints/bist_enable.tcl
+FLOW_ECO_HOLD_RESULTS := $(FLOW_ABS)/orfs/results/ihp-sg13g2/einbeck/eco_hold
+FLOW_HOLD := $(FLOW_ABS)/hold
+FLOW_FINAL_RESULTS := $(FLOW_ECO_HOLD_RESULTS)
 CHIP_GDS := $(FLOW_FINAL_RESULTS)/einbeck.gds
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-.PHONY: cts grt route finish eco eco-extracted eco-final eco-close eco-trim gds
+.PHONY: cts grt route finish eco eco-extracted eco-final eco-close eco-trim eco-hold gds
 
 cts: place
 	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),place,$(FLOW_RESULTS)/4_cts.odb,\
@@ -169,16 +174,57 @@ eco-close: eco-final
 
 # A fifth round times all three corners on the routed wires, and mends hold and the scan chain ends' clocks there.
 eco-trim: eco-close
-	$(call flow_stage,eco_trim,$(FLOW_ECO_TRIM_INPUTS),eco_close,$(FLOW_ECO_TRIM_RESULTS)/6_final.gds,\
+	$(call flow_stage,eco_trim,$(FLOW_ECO_TRIM_INPUTS),eco_close,$(FLOW_ECO_TRIM_RESULTS)/6_final.odb,\
 		ECO_SOURCE=$(FLOW_ECO_CLOSE_RESULTS) $(FLOW_ORFS) FLOW_VARIANT=eco_trim \
 		RUN_SCRIPT=$(abspath flow/eco_trim.tcl) RUN_LOG_NAME_STEM=5_8_eco_trim run && \
-		$(FLOW_ORFS) FLOW_VARIANT=eco_trim do-6_final.sdc do-6_report do-gds)
+		$(FLOW_ORFS) FLOW_VARIANT=eco_trim do-6_final.sdc do-6_report)
+
+# Slack at every register and SRAM input as sign-off times it: its extraction, each mode's SDC and one corner's
+# Liberty in each session. $(1) database, $(2) folder for the tables and logs.
+HOLD_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+HOLD_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib
+HOLD_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib
+HOLD_SESSIONS = $(if $(filter 1 2,$(FLOW_THREADS)),$(FLOW_THREADS),3)
+hold_timing = rm -rf $(2) && mkdir -p $(2) && \
+	ODB=$(1) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules OUT=$(2) \
+	openroad -exit -no_splash -no_init flow/eco_hold_extract.tcl > $(2)/extract.log 2>&1 && \
+	for corner in slow typ fast; do for mode in func shift bist; do echo "$$mode $$corner"; done; done \
+	| xargs -P $(HOLD_SESSIONS) -L 1 bash -c 'case $$1 in slow) libs="$(HOLD_LIBS_slow)";; \
+		typ) libs="$(HOLD_LIBS_typ)";; fast) libs="$(HOLD_LIBS_fast)";; esac; \
+		LIBS="$$libs" ODB=$(1) SPEF=$(2)/$$1.spef MODE=$$0 CORNER=$$1 OUT=$(2)/$$0_$$1.tsv \
+		openroad -exit -no_splash -no_init flow/eco_hold_timing.tcl > $(2)/$$0_$$1.log 2>&1 \
+		|| { tail -5 $(2)/$$0_$$1.log; exit 1; }' && \
+	rm -f $(2)/*.spef && grep -h "^[a-z]* [a-z]* \(hold\|setup\):" $(2)/*.log | sort | tee $(2)/worst.txt
+
+# A sixth round mends hold on the routed wires in two passes, each on sign-off's own timing of the database before
+# it, and gives the final database and GDS.
+eco-hold: eco-trim
+	$(call flow_stage,eco_hold,$(FLOW_ECO_HOLD_INPUTS),eco_trim,$(FLOW_ECO_HOLD_RESULTS)/6_final.gds,\
+		$(call hold_timing,$(FLOW_ECO_TRIM_RESULTS)/6_final.odb,$(FLOW_HOLD)/pass_1) && \
+		ECO_ODB=$(FLOW_ECO_TRIM_RESULTS)/6_final.odb ECO_SDC=$(FLOW_ECO_TRIM_RESULTS)/6_final.sdc \
+		HOLD_TIMING=$(FLOW_HOLD)/pass_1 HOLD_PASS=1 $(FLOW_ORFS) FLOW_VARIANT=eco_hold \
+		RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_9_eco_hold_1 run && \
+		$(call hold_timing,$(FLOW_ECO_HOLD_RESULTS)/6_1_fill.odb,$(FLOW_HOLD)/pass_2) && \
+		ECO_ODB=$(FLOW_ECO_HOLD_RESULTS)/6_1_fill.odb ECO_SDC=$(FLOW_ECO_TRIM_RESULTS)/6_final.sdc \
+		HOLD_TIMING=$(FLOW_HOLD)/pass_2 HOLD_PASS=2 $(FLOW_ORFS) FLOW_VARIANT=eco_hold \
+		RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_9_eco_hold_2 run && \
+		$(FLOW_ORFS) FLOW_VARIANT=eco_hold do-6_final.sdc do-6_report do-gds && \
+		$(call hold_timing,$(FLOW_ECO_HOLD_RESULTS)/6_final.odb,$(FLOW_HOLD)/final))
 
 # The fill's process pool hung once with 12 workers, and four served.
 CHIP_GDS_THREADS = $(if $(filter 1 2 3,$(FLOW_THREADS)),$(FLOW_THREADS),4)
 
-gds: eco-trim
-	$(call flow_stage,gds,flow/chip_gds.py,eco_trim,$(CHIP_GDS),\
+gds: eco-hold
+	$(call flow_stage,gds,flow/chip_gds.py,eco_hold,$(CHIP_GDS),\
 		$(KLAYOUT_KIT) -r flow/chip_gds.py -rd input=$(FLOW_FINAL_RESULTS)/6_final.gds -rd output=$(CHIP_GDS) \
 		-rd plan=$(FLOW_ABS)/plan/floorplan.json -rd threads=$(CHIP_GDS_THREADS))
 

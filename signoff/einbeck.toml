@@ -5,12 +5,12 @@ patience = 4
 [vars]
 results = "build/flow/orfs/results/ihp-sg13g2/einbeck"
 
-# The routed database is repaired in five ECO rounds, the flow's variants eco, eco_extracted, eco_final, eco_close
-# and eco_trim, and the chip GDS with seal ring and fill is made from the fifth.
+# The routed database is repaired in six ECO rounds, the flow's variants eco, eco_extracted, eco_final, eco_close,
+# eco_trim and eco_hold, and the chip GDS with seal ring and fill is made from the sixth.
 [files]
 synth = "$results/base/1_2_yosys.v"
-odb = "$results/eco_trim/6_final.odb"
-gds = "$results/eco_trim/einbeck.gds"
+odb = "$results/eco_hold/6_final.odb"
+gds = "$results/eco_hold/einbeck.gds"
 
 # DRC
 # The kit's main deck and its density rules run. Its extra rules (the maximal deck) are left out, as the command

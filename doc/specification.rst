@@ -437,6 +437,32 @@ branches were three leaves of the pipeline tree (2,650 pins), the gates of the f
 ``STATUS.PIPELINE_CLOCK`` and ``STATUS.CONTROL_CLOCK`` let the host and the testbench see the state of the two core
 regions.
 
+Timing margins
+~~~~~~~~~~~~~~
+
+Sign-off allows no negative slack at any corner in any mode, and the layout must give the same result from every
+clean checkout. The routed database passes through six ECO rounds. The first five repair on the flow's own timing,
+which reads the routed wires but gives new cells no wire until the router has run. In run signoff-empty the fifth
+round's hold estimate after repair was 0.134 ns at the slow corner, and sign-off read 0.069 ns. A rebuild of the same
+commit from another clean clone read -0.017 ns on a scan path from the control region to an always-on register, which
+the round had left alone.
+
+The sixth round (flow/eco_hold.tcl) therefore judges hold as sign-off does, after every other change:
+
+- parasitics come from sign-off's extraction (the kit's cut resistances and the platform's rules), with capacitance
+  scaled by 1.12 at the slow corner and 0.88 at the fast one,
+- each mode's SDC is read with one corner's Liberty in a session of its own, since a session with several corners
+  mixes them on generated clocks,
+- every register and SRAM input under 0.05 ns of hold at any corner gets delay cells beside it, and only their nets
+  are routed again, so no clock net changes,
+- a second pass times the result again and mends what the first pass's routing took back.
+
+The hold margin of 0.05 ns covers what the round's own routing changes. On the signoff-empty database the first
+pass's routing moved no pin with less than 0.3 ns of hold by more than 11 ps, and the second pass had one pin to
+mend, 0.1 ps under the margin. A rebuild changes nothing, because two builds from clean clones at different paths
+give the same database (runs/rebuild-twice.rst). Setup keeps its own margin: a chain stops where the pin's worst setup
+slack over all modes and corners could not pay 0.75 ns a delay cell and still keep 0.2 ns.
+
 Resets
 ------
 

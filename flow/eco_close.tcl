@@ -451,12 +451,20 @@ puts "Routing [dict size $touched] nets again"
 global_route -end_incremental
 
 # Any other net on which the router stops with DRT-1010 loses its wire, and the router runs again.
+# The router's messages are taken from the logger itself: the log file is written by another process and
+# can lag behind, so the nets read from it depended on timing.
+proc route_stopped {route_args messages_name message_name} {
+  upvar $messages_name messages $message_name message
+  utl::teeStringBegin
+  set stopped [catch {detailed_route {*}$route_args} message]
+  append messages [utl::teeStringEnd]
+  return $stopped
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64]
-set log_file $::env(LOG_DIR)/5_7_eco_close.log
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-  set log [open $log_file]
-  set bad [lsort -unique [regexp -all -inline -- {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net \S+} [read $log]]]
-  close $log
+set messages {}
+for {set attempt 1} {[route_stopped $route_args messages message]} {incr attempt} {
+  set bad [lsort -unique [regexp -all -inline -- {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net \S+} \
+    $messages]]
   if {$attempt > 4 || [llength $bad] == 0} {
     error $message
   }

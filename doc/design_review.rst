@@ -242,8 +242,9 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
        ``rows_in_use`` set in the vector unit, so the next field's first vector write fires the ``row_slot_free``
        assertion. It predates the regional gates and only affects the assertion, since the cut field is dropped.
      - low
-     - Open. Clearing ``rows_in_use`` at the field start fixes it; no run has this scenario yet.
-     - not covered
+     - Every field start clears ``rows_in_use``. The interface note states what the output shows: the rest of the
+       cut field is blanking, and the next field is shown whole if the release comes before its last blanking SAV.
+     - ``test=reset_video`` resets the video domain in the blanking after field 2 and expects field 3 whole
    * - RV-13
      - A ``VIDEO_RESET`` released after the last blanking SAV ahead of a field skips that field, and the interface note
        did not say so.

@@ -192,6 +192,12 @@ bytes between timing codes are blanking, ``80 10`` repeated. An output field car
 After a video domain reset, ``vid_out`` carries blanking without timing codes until the first input timing code.
 Lines of the 10-line history that precede the reset count as V = 1 and F = 0.
 
+A video domain reset in the vertical blanking of the input, while the output still sends the last lines of the field
+before it, drops the rest of that field. The output line in progress is cut, and the field's remaining output lines
+are sent as blanking lines with V = 1. The next field is processed and shown whole, at its usual lines, if the reset
+was released before the last blanking SAV ahead of it. Otherwise that field is skipped as well (see Video input), and
+the output resumes with the field after it.
+
 Original fields are sent byte for byte as the selected input field. Interpolated fields are computed as the
 specification, section Interpolation, defines. The output buffer holds 64 pixels. If it is empty when an active pixel
 is due, einbeck sends ``80 10`` for that pixel and sets ``STATUS.UNDERFLOW``. This never happens in use, and the

@@ -297,8 +297,9 @@ The vectors go into one ``RM_IHPSG13_1P_512x16_c2_bm_bist``. Block row k is stor
 128 (k mod 4) + b for block b. While output block row r is produced, rows r - 1, r and r + 1 are read and row r + 2
 arrives. Row k arrives in input lines 4k + 2 to 4k + 5, and output line y is produced from the end of input line y + 9,
 so row r + 2 starts to arrive only after the last line of row r - 2 is done, and row r + 1 is complete before the first
-line of row r starts. An assertion in ``vector_unit`` fails if a row in use is overwritten. Vector rows of L / 4 and
-above are dropped.
+line of row r starts. An assertion in ``vector_unit`` fails if a row in use is overwritten. The rows stay in use until
+the last line of the field is done, or until the next field starts, because a field that a video reset cuts short
+never reaches its last line. Vector rows of L / 4 and above are dropped.
 
 Clocks
 ------

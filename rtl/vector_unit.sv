@@ -307,13 +307,16 @@ module vector_unit
 
   // ROW SLOT RULE
   // A vector write must never land in a row slot that the line in progress reads. Rows r - 1 to r + 1 stay in use
-  // between the lines of a field, until the walk of its last line ends.
+  // between the lines of a field, until the walk of its last line ends. A field that a video reset cut short never
+  // reaches its last line, so every field start clears the rule as well.
   logic       rows_in_use;
   logic [1:0] write_slot;
   logic       slot_in_use;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      rows_in_use <= 1'b0;
+    end else if (field_start) begin
       rows_in_use <= 1'b0;
     end else if (line_start && field_interp) begin
       rows_in_use <= 1'b1;

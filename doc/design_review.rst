@@ -209,11 +209,14 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
      - ``next_delay`` and ``vec_delay`` load under their hold enables, so synthesis puts a register-level gate ahead of
        the ``vid_next`` and ``vid_vec`` port registers.
      - should fix
-     - Open in the RTL. In run signoff-gates sign-off's clocks check failed on it: the vid_clk port registers were
+     - The port registers of ``vid_next`` and ``vid_vec`` now take every byte with no enable, and the hold enables act
+       on the two stages behind them, so every video port register is clocked by the root ``vid_clk`` with no gate.
+       Before this, in run signoff-gates, sign-off's clocks check failed on it: the vid_clk port registers were
        clocked 1.72 to 2.40 ns against the clock's mean of 2.99 ns, which allows 0.556 ns. The fourth ECO round
        (flow/eco_close.tcl) delays the early port registers' clocks to the mean, and the fifth (flow/eco_trim.tcl)
-       the last flop of the video scan chain, a port register in ``shift``.
-     - sign-off's clocks check on the port registers, runs signoff-close and signoff-trim
+       the last flop of the video scan chain, a port register in ``shift``. Both rounds stay in the flow.
+     - the synthesized netlist (no gate on the port registers' clocks); every run compares ``vid_out`` with the
+       model; sign-off's clocks check on the port registers
    * - RV-8
      - The core chains start at bank column flops near the ``vid_prev`` pads, which now sit behind the pipeline gate, so
        shift hold at the chain heads needs more delay.

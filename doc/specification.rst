@@ -420,8 +420,9 @@ for another:
 These paths see each gate in series as skew, and a register behind a regional, a unit and a register-level gate
 passes three gate cells. The balance below the gates must absorb it. ``vid_clk`` gets no balance step after the
 tree. The video port registers therefore stay out of the capture region, on the root as they were before the
-regional gates: ``vid_prev`` and the phase flags with no gate, ``vid_next`` and ``vid_vec`` behind the
-register-level gate that synthesis makes from their hold enables. The port registers must still lie within 3% of
+regional gates. They take every byte and have no enable, so that synthesis puts no register-level gate ahead of
+them either. The hold enables that keep the unused ``vid_next`` and ``vid_vec`` streams still act on the two stages
+behind their port registers. The port registers must still lie within 3% of
 the period (0.556 ns) of the clock's mean arrival over all its sinks, and the capture region and the FIFO words lie
 deeper in the tree than they do. The fourth ECO round (flow/eco_close.tcl) therefore delays each port register
 clocked more than 0.3 ns before that mean with a chain of buffers on its clock pin, and the input data by as much for

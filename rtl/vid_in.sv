@@ -39,10 +39,13 @@ module vid_in
   // All streams are decoded two bytes behind the input register, where vid_prev shows the whole preamble of a
   // timing code (FF 00 00) before its first byte is passed on. Every port register stays on the root clock and out
   // of the capture region, because vid_clk has no balanced tree and a gate ahead of some of them would skew the
-  // input port.
+  // input port. The port registers also take every byte, since synthesis turns a register enable into a gate. The
+  // hold enables of the unused streams act on the two stages behind them.
   logic [2:0][7:0] prev_delay;
-  logic [2:0][7:0] next_delay;
-  logic [2:0][7:0] vec_delay;
+  logic [7:0]      next_port;
+  logic [7:0]      vec_port;
+  logic [1:0][7:0] next_delay;
+  logic [1:0][7:0] vec_delay;
   logic [2:0][1:0] phase_delay;
   logic            hold_next;
   logic            hold_vec;
@@ -51,9 +54,13 @@ module vid_in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prev_delay <= '0;
+      next_port <= '0;
+      vec_port <= '0;
       phase_delay <= '0;
     end else begin
       prev_delay <= {prev_delay[1:0], vid_prev};
+      next_port <= vid_next;
+      vec_port <= vid_vec;
       phase_delay <= {phase_delay[1:0], vid_phase};
     end
   end
@@ -62,7 +69,7 @@ module vid_in
     if (!rst_n) begin
       next_delay <= '0;
     end else if (!hold_next) begin
-      next_delay <= {next_delay[1:0], vid_next};
+      next_delay <= {next_delay[0], next_port};
     end
   end
 
@@ -70,7 +77,7 @@ module vid_in
     if (!rst_n) begin
       vec_delay <= '0;
     end else if (!hold_vec) begin
-      vec_delay <= {vec_delay[1:0], vid_vec};
+      vec_delay <= {vec_delay[0], vec_port};
     end
   end
 
@@ -236,7 +243,7 @@ module vid_in
     end else if (capture & use_next & !word_push) begin
       for (int b = 0; b < 7; b++) begin
         if (position[2:0] == 3'(b)) begin
-          next_pack[b * 8 +: 8] <= next_delay[2];
+          next_pack[b * 8 +: 8] <= next_delay[1];
         end
       end
     end
@@ -258,7 +265,7 @@ module vid_in
     end else if (line_push) begin
       entry = {ENTRY_LINE, line, 8'd0, 64'd0, 64'd0};
     end else begin
-      entry = {ENTRY_WORD, line, position[10:3], current, prev_pack, next_delay[2], next_pack};
+      entry = {ENTRY_WORD, line, position[10:3], current, prev_pack, next_delay[1], next_pack};
     end
   end
 
@@ -333,13 +340,13 @@ module vid_in
     if (!rst_n) begin
       vector_high <= '0;
     end else if (vector_take & !position[0]) begin
-      vector_high <= vec_delay[2];
+      vector_high <= vec_delay[1];
     end
   end
 
   // Saturation to the vector ranges
   assign raw_vx = vector_high;
-  assign raw_vy = vec_delay[2];
+  assign raw_vy = vec_delay[1];
 
   always_comb begin
     if (raw_vx > 8'sd64) begin

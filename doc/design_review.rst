@@ -202,9 +202,11 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
      - The capture request opens on vector lines of any valid field, regardless of field type, so ``test=reset_core``
        needs 288 lines to reach a blanking line with the region closed.
      - should fix
-     - Open. Requesting the clock for vector lines of interpolated fields only would save capture power and let the
-       case return to 16 lines.
-     - not yet
+     - The request takes vector lines only in interpolated fields, whose vectors are used, so an original field's
+       blanking lines leave the region closed outside the timing codes. In the testbench's pass-through case the
+       capture clock runs in 139,410 of 249,913 video cycles, against 192,038 before.
+     - ``test=reset_core`` at 16 lines pulses ``CORE_RESET`` in a blanking line of an original field; the
+       ``capture_clock_running`` assertion in every run
    * - RV-7
      - ``next_delay`` and ``vec_delay`` load under their hold enables, so synthesis puts a register-level gate ahead of
        the ``vid_next`` and ``vid_vec`` port registers.

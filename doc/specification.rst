@@ -369,8 +369,8 @@ from synthesis on register enables. At least 90% of flops sit behind a gate.
    * - capture
      - ``vid_clk``
      - line count, field type, word and vector capture, write side of the input and vector FIFOs
-     - every timing code, from its first byte, and the active bytes of lines that carry words or vectors of a valid
-       field
+     - every timing code, from its first byte, and the active bytes of lines that carry words of a valid field or
+       vectors of a valid interpolated field
 
 The registers that run in idle sit outside the regions. On ``core_clk`` they are the reset synchronizers, the soft
 reset registers, the video clock watchdog, the synchronizers of the SPI commands and of the underflow report, and the
@@ -609,6 +609,7 @@ field starting). The budgets are set against full load:
      - ``A_MEN`` high on under 5% of core cycles
 
 In pass-through ``fetch``, ``vector_unit`` and ``median`` are gated off and only the banks of the shown field are
-enabled, each for 180 writes and 180 reads per four lines (2.8% of its cycles). In idle the pipeline and control
-regions are closed, and the capture region runs only for the four video cycles that follow the first byte of each
-timing code.
+enabled, each for 180 writes and 180 reads per four lines (2.8% of its cycles). In an original field the capture
+region runs only through the timing codes and the active bytes of the field's active lines. In idle the pipeline and
+control regions are closed, and the capture region runs only for the four video cycles that follow the first byte of
+each timing code.

@@ -392,13 +392,14 @@ module vid_in
   // CAPTURE CLOCK
   // The capture registers and the write sides of both FIFOs sit behind a regional gate. Its clock runs through every
   // timing code, which updates the line count and pushes field and line entries, and through the active bytes of
-  // lines that carry words or vectors of a valid field. The request is registered and opens the gate a cycle later,
-  // so the first byte of a code gives the write side's synchronizers two edges before a push. The gate is open in
-  // reset, so that the registers behind it see clock edges while their reset is low.
+  // lines that carry words of a valid field or vectors of an interpolated one. The request is registered and opens
+  // the gate a cycle later, so the first byte of a code gives the write side's synchronizers two edges before a
+  // push. The gate is open in reset, so that the registers behind it see clock edges while their reset is low.
   logic capture_request;
   logic capture_enable;
 
-  assign capture_request = code_start | (code_byte != 2'd0) | field_valid & active & (line_shown | vector_line);
+  assign capture_request = code_start | (code_byte != 2'd0) |
+                           field_valid & active & (line_shown | vector_line & field_interp);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -178,8 +178,11 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
      - The output buffer's write-side reset synchronizer is still clocked by the root ``core_clk``, so the always-on
        tree may have to reach the east end of the band for two flops.
      - should fix
-     - Open. It can move to the pipeline clock, since nothing waits on that side before the region opens.
-     - not yet
+     - The synchronizer runs on the pipeline clock. A line starts only from an input entry, which opens the region,
+       and its first pixel reaches the buffer several cycles after the three edges that the write side needs to
+       leave reset.
+     - ``test=reset_core``, ``test=reset_video`` and ``test=clock_stop``, each of which shows a whole field after the
+       reset
    * - RV-3
      - The stop threshold of the output buffer is 9 free entries in the RTL, and the specification still gave 17 and
        the figures derived from it.

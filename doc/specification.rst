@@ -372,14 +372,16 @@ from synthesis on register enables. At least 90% of flops sit behind a gate.
      - every timing code, from its first byte, and the active bytes of lines that carry words of a valid field or
        vectors of a valid interpolated field
 
-The registers that run in idle sit outside the regions. On ``core_clk`` they are the reset synchronizers, the soft
-reset registers, the video clock watchdog, the synchronizers of the SPI commands and of the underflow report, and the
-region enables, all in ``clk_rst``, together with the read-side pointer synchronizers and side resets of the FIFOs.
-On ``vid_clk`` they are the timing path, because the output carries timing codes in every line: the code decoder,
-the active-byte count and the capture enable in ``vid_in``, the code history, pixel select and encoder of
-``out_fmt``, the output buffer's read side, and the video resets and watchdog toggle. The input port registers of
-all four streams stay on the root as well (see below), and so does the field valid flag. That flag falls as soon as
-either domain is reset, and the output must see it fall in a blanking line too, where the capture region is closed.
+The registers that run in idle sit outside the regions. On ``core_clk`` they are the reset synchronizers, the soft reset
+registers, the video clock watchdog, the synchronizers of the SPI commands and of the underflow report, and the region
+enables, all in ``clk_rst``, together with the read-side pointer synchronizers and side resets of the input and vector
+FIFOs. The output buffer's write side leaves reset on the pipeline clock, because nothing is pushed into it before that
+region has run for several cycles. On ``vid_clk`` they are the timing path, because the output carries timing codes in
+every line: the code decoder, the active-byte count and the capture enable in ``vid_in``, the code history, pixel select
+and encoder of ``out_fmt``, the output buffer's read side, and the video resets and watchdog toggle. The input port
+registers of all four streams stay on the root as well (see below), and so does the field valid flag. That flag falls as
+soon as either domain is reset, and the output must see it fall in a blanking line too, where the capture region is
+closed.
 
 A region's enable is a register beside its gate. The gate's latch thus sees a clean level, and the request, which is
 an OR over units across the core, has a whole cycle to arrive. A region runs one cycle after its request, so it takes

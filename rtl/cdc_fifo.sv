@@ -5,7 +5,7 @@ module cdc_fifo #(
 ) (
   input  logic                   test_mode,
   input  logic                   scan_en,
-  input  logic                   wr_root_clk,
+  input  logic                   wr_reset_clk,                 // clock of the write side's reset synchronizer
   input  logic                   wr_clk,
   input  logic                   wr_rst_n,
   input  logic                   wr_valid,
@@ -27,13 +27,15 @@ module cdc_fifo #(
 
   // SIDE RESETS
   // Either reset clears both sides at once, so the pointers always restart together. Each side then leaves reset
-  // on its own clock, and nothing is written until the write side has left it. The synchronizers run on the root
-  // clocks, because a side's regional clock may be stopped when its reset ends.
+  // on its own clock, and nothing is written until the write side has left it. The read side's synchronizer runs on
+  // the reader's root clock, because the reader's region may be stopped when its reset ends and a new entry must
+  // be seen there. The write side's may run on the writer's regional clock where nothing is pushed in the first
+  // three edges after that region opens.
   logic wr_side_rst_n;
   logic rd_side_rst_n;
 
   reset_sync u_wr_reset (
-    .clk        (wr_root_clk),
+    .clk        (wr_reset_clk),
     .async_rst_n(wr_rst_n & rd_rst_n),
     .test_mode  (test_mode),
     .test_rst_n (wr_rst_n),

@@ -308,7 +308,6 @@ module einbeck_core
   );
 
   out_fmt u_out_fmt (
-    .core_root_clk      (clk_core),
     .core_clk           (pipeline_clk),
     .core_rst_n         (core_rst_n),
     .clk                (vid_clk),

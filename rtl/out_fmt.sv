@@ -2,7 +2,6 @@
 module out_fmt
   import einbeck_pkg::*;
 (
-  input  logic        core_root_clk,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        clk,
@@ -65,6 +64,8 @@ module out_fmt
   end
 
   // OUTPUT BUFFER
+  // The write side leaves reset on the pipeline clock. A line starts only from an input entry, which opens that
+  // region, and its first pixel comes several edges after the three that the write side needs.
   logic        buffer_valid;
   logic        buffer_pop;
   logic [15:0] buffer_pixel;
@@ -73,23 +74,23 @@ module out_fmt
     .WIDTH(16),
     .DEPTH(OUT_DEPTH)
   ) u_buffer (
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .wr_root_clk(core_root_clk),
-    .wr_clk     (core_clk),
-    .wr_rst_n   (core_rst_n),
-    .wr_valid   (pixel_valid),
-    .wr_ready   (buffer_ready),
-    .wr_data    (pixel),
-    .wr_active  (buffer_wr_active),
-    .wr_free    (buffer_free),
-    .rd_root_clk(clk),
-    .rd_clk     (clk),
-    .rd_rst_n   (rst_n),
-    .rd_valid   (buffer_valid),
-    .rd_ready   (buffer_pop),
-    .rd_data    (buffer_pixel),
-    .rd_active  (out_active)
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .wr_reset_clk(core_clk),
+    .wr_clk      (core_clk),
+    .wr_rst_n    (core_rst_n),
+    .wr_valid    (pixel_valid),
+    .wr_ready    (buffer_ready),
+    .wr_data     (pixel),
+    .wr_active   (buffer_wr_active),
+    .wr_free     (buffer_free),
+    .rd_root_clk (clk),
+    .rd_clk      (clk),
+    .rd_rst_n    (rst_n),
+    .rd_valid    (buffer_valid),
+    .rd_ready    (buffer_pop),
+    .rd_data     (buffer_pixel),
+    .rd_active   (out_active)
   );
 
   // CODE HISTORY

@@ -273,23 +273,23 @@ module vid_in
     .WIDTH(IN_ENTRY_BITS),
     .DEPTH(IN_DEPTH)
   ) u_input_fifo (
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .wr_root_clk(clk),
-    .wr_clk     (capture_clk),
-    .wr_rst_n   (rst_n),
-    .wr_valid   (entry_push),
-    .wr_ready   (in_wr_ready),
-    .wr_data    (entry),
-    .wr_active  (in_wr_active),
-    .wr_free    (),
-    .rd_root_clk(core_root_clk),
-    .rd_clk     (core_clk),
-    .rd_rst_n   (core_rst_n),
-    .rd_valid   (in_valid),
-    .rd_ready   (in_ready),
-    .rd_data    (in_entry),
-    .rd_active  ()
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .wr_reset_clk(clk),
+    .wr_clk      (capture_clk),
+    .wr_rst_n    (rst_n),
+    .wr_valid    (entry_push),
+    .wr_ready    (in_wr_ready),
+    .wr_data     (entry),
+    .wr_active   (in_wr_active),
+    .wr_free     (),
+    .rd_root_clk (core_root_clk),
+    .rd_clk      (core_clk),
+    .rd_rst_n    (core_rst_n),
+    .rd_valid    (in_valid),
+    .rd_ready    (in_ready),
+    .rd_data     (in_entry),
+    .rd_active   ()
   );
 
   // VECTORS
@@ -370,23 +370,23 @@ module vid_in
     .WIDTH(VEC_ENTRY_BITS),
     .DEPTH(VEC_DEPTH)
   ) u_vector_fifo (
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .wr_root_clk(clk),
-    .wr_clk     (capture_clk),
-    .wr_rst_n   (rst_n),
-    .wr_valid   (vector_push),
-    .wr_ready   (vec_wr_ready),
-    .wr_data    ({vector_row, vector_block, vx, vy}),
-    .wr_active  (vec_wr_active),
-    .wr_free    (),
-    .rd_root_clk(core_root_clk),
-    .rd_clk     (core_clk),
-    .rd_rst_n   (core_rst_n),
-    .rd_valid   (vec_valid),
-    .rd_ready   (vec_ready),
-    .rd_data    (vec_entry),
-    .rd_active  ()
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .wr_reset_clk(clk),
+    .wr_clk      (capture_clk),
+    .wr_rst_n    (rst_n),
+    .wr_valid    (vector_push),
+    .wr_ready    (vec_wr_ready),
+    .wr_data     ({vector_row, vector_block, vx, vy}),
+    .wr_active   (vec_wr_active),
+    .wr_free     (),
+    .rd_root_clk (core_root_clk),
+    .rd_clk      (core_clk),
+    .rd_rst_n    (core_rst_n),
+    .rd_valid    (vec_valid),
+    .rd_ready    (vec_ready),
+    .rd_data     (vec_entry),
+    .rd_active   ()
   );
 
   // CAPTURE CLOCK

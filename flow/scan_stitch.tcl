@@ -34,20 +34,24 @@ lappend chains [list video vid_clk_i vid_clk "vid_vec\[0\]" irq]
 lappend chains [list spi spi_sclk spi_clk "vid_vec\[1\]" bist_done]
 
 # CLOCK DOMAINS
-# Each flop's clock is traced back through buffers and clock gates to its pad.
+# Each flop's clock is traced back through buffers and clock gates to its pad. A net is gated when a clock gate
+# stands between it and the pad.
 set clock_ports {}
+set gated_nets {}
 foreach port {clk_core vid_clk_i spi_sclk} {
-  dict set clock_ports [[pad_core_iterm $block $port] getNet] $port
+  set net [[pad_core_iterm $block $port] getNet]
+  dict set clock_ports $net $port
+  dict set gated_nets $net 0
 }
 
 set flops {}
 set domain_flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set net $clock_net
   set path {}
   while {![dict exists $clock_ports $net]} {
-    lappend path $net
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $driver eq {}} {
       error "the clock of [$inst getName] has no source ([$net getName])"
@@ -55,23 +59,30 @@ foreach inst [$block getInsts] {
     set master [[$driver getInst] getMaster]
     set cell [$master getName]
     if {$cell eq "sg13g2_slgcp_1"} {
+      lappend path [list $net 1]
       set net [[[$driver getInst] findITerm CLK] getNet]
     } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_clkbuf_* $cell]} {
+      lappend path [list $net 0]
       set net [[[$driver getInst] findITerm A] getNet]
     } else {
       error "the clock of [$inst getName] passes $cell [[$driver getInst] getName], which is no buffer or gate"
     }
   }
   set port [dict get $clock_ports $net]
-  foreach traced $path {
+  set gated [dict get $gated_nets $net]
+  foreach step [lreverse $path] {
+    lassign $step traced gate
+    set gated [expr {$gated || $gate}]
     dict set clock_ports $traced $port
+    dict set gated_nets $traced $gated
   }
 
   if {[[$inst findITerm SCD] getNet] ne "NULL"} {
     error "[$inst getName] is already stitched"
   }
   lassign [$inst getLocation] x y
-  dict set flops $inst [list $port [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  dict set flops $inst [list $port [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [dict get $gated_nets $clock_net]]
   dict lappend domain_flops $port $inst
 }
 
@@ -105,13 +116,15 @@ dict for {port members} $domain_flops {
     while {[dict exists $followers [lindex $unit end]]} {
       lappend unit [dict get $followers [lindex $unit end]]
     }
-    dict lappend units $port [concat [lrange [dict get $flops $inst] 1 2] [list $unit]]
+    dict lappend units $port [concat [lrange [dict get $flops $inst] 1 2] [list $unit] \
+      [lindex [dict get $flops $inst] 3]]
   }
 }
 
 # PARTITION
-# Each chain starts at the flop nearest its scan-in pad, which keeps the pad's wire short. The other flops of a
-# clock are cut into strips, west to east, one for each of its chains, so that its chains have equal lengths.
+# Each chain starts at the flop nearest its scan-in pad among those that no clock gate drives, so the scan input's
+# hold is checked against the ungated branch of the tree rather than a leaf behind several gates. The other flops
+# of a clock are cut into strips, west to east, one for each of its chains, so that its chains have equal lengths.
 # Strips go to chains in the order of their scan-in pads along the south edge.
 set heads {}
 set strips {}
@@ -121,7 +134,7 @@ dict for {port port_units} $units {
     if {[lindex $chain 1] ne $port} continue
     set box [[pad_core_iterm $block [lindex $chain 3]] getBBox]
     lappend port_chains [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [lindex $chain 0]]
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [lindex $chain 0] [lindex $chain 3]]
   }
   if {[llength $port_chains] == 0} {
     error "flops on $port have no chain"
@@ -134,20 +147,25 @@ dict for {port port_units} $units {
   }
 
   foreach chain $port_chains {
-    lassign $chain pad_x pad_y name
-    set nearest 0
+    lassign $chain pad_x pad_y name scan_in
+    set nearest -1
     set best Inf
     set index 0
     foreach unit $port_units {
-      lassign $unit x y
+      lassign $unit x y members gated
       set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
-      if {$distance < $best} {
+      if {!$gated && $distance < $best} {
         set best $distance
         set nearest $index
       }
       incr index
     }
+    if {$nearest < 0} {
+      error "chain $name has no flop on the ungated $port branch left to start at"
+    }
     dict set heads $name [lindex $port_units $nearest]
+    set head_name [[lindex $port_units $nearest 2 0] getName]
+    puts "Scan chain $name starts at $head_name, [format %.0f $best] um from $scan_in"
     set port_units [lreplace $port_units $nearest $nearest]
   }
 

@@ -259,3 +259,29 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
      - low
      - The interface note states the rule.
      - doc/interface.rst
+
+Functional ECO
+--------------
+
+Two more cases came up during the functional ECO that closed RV-2, RV-6, RV-7, RV-8 and RV-12, one from the
+release's timing report and one from a simulation of BIST. They have not had a reading of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - ``mbist`` drives all nine macros from the east end of the band in one cycle. Its data bit, one register driving
+       the 528 ``A_BIST_DIN`` pins, was the worst setup path of the release (+0.253 ns at the slow corner in run
+       signoff-empty), and the fourth ECO round had to repair it in run signoff-gates.
+     - should fix
+     - Each bank column and the vector unit register the BIST hold, strobes, address and data beside their macro, and
+       the read check in ``mbist`` waits a cycle longer. ``A_BIST_EN`` stays direct, because every timed mode holds it
+       by case analysis. ``A_MEN`` and ``A_BIST_MEN`` stay low for at least two cycles on either side of every change
+       of ``A_BIST_EN`` at the pins, and the run length is unchanged.
+     - ``test=bist`` (``BIST_RESULT`` 0 and the run length); sign-off timing in ``bist``

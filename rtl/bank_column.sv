@@ -11,14 +11,15 @@ module bank_column (
   output logic        busy,              // forced write this cycle, read ignored
   output logic [63:0] rdata,
   output logic        rvalid,
-  output logic        active,            // a buffered write or a read in flight
+  output logic        active,            // a buffered write, a read in flight, or the BIST hold
+  input  logic        bist_rst_n,
   input  logic        bist_enable,
   input  logic        bist_hold,
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [9:0]  bist_addr,
-  input  logic [63:0] bist_din
+  input  logic        bist_data
 );
 
   // WRITE BUFFER
@@ -41,18 +42,26 @@ module bank_column (
   logic [9:0]  macro_addr;
   logic [63:0] macro_dout;
 
+  // BIST PINS
+  logic        hold;                     // bist_hold a cycle later
+  logic        pin_men;
+  logic        pin_wen;
+  logic        pin_ren;
+  logic [9:0]  pin_addr;
+  logic        pin_data;
+
   // A read wins over a buffered write unless busy announced a forced write for this cycle.
-  assign access = !bist_hold && (head_valid || read);
+  assign access = !hold && (head_valid || read);
   assign write_now = head_valid && (busy || !read);
   assign read_now = read && !busy;
   assign pop = access && write_now;
-  assign issue = (access && read_now) || (bist_men && bist_ren);
+  assign issue = (access && read_now) || (pin_men && pin_ren);
   assign macro_addr = read_now ? read_addr : head_addr;
 
   // COLUMN CLOCK
   // The macro and the registers at its pins share this gate, so both see the same insertion delay.
-  assign column_enable = read || write || head_valid || issue_delayed || rvalid || bist_hold;
-  assign active = head_valid || issue_delayed || rvalid;
+  assign column_enable = read || write || head_valid || issue_delayed || rvalid || hold;
+  assign active = head_valid || issue_delayed || rvalid || hold;
 
   clock_gate u_gate (
     .clk        (clk),
@@ -70,11 +79,11 @@ module bank_column (
     .din      (head_data),
     .dout     (macro_dout),
     .bist_en  (bist_enable),
-    .bist_men (bist_men),
-    .bist_wen (bist_wen),
-    .bist_ren (bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din (bist_din)
+    .bist_men (pin_men),
+    .bist_wen (pin_wen),
+    .bist_ren (pin_ren),
+    .bist_addr(pin_addr),
+    .bist_din ({64{pin_data}})
   );
 
   // BUFFER UPDATE
@@ -128,6 +137,43 @@ module bank_column (
       issue_delayed <= issue;
       rvalid <= issue_delayed;
       rdata <= macro_dout;
+    end
+  end
+
+  // BIST PIN REGISTERS
+  // BIST drives all nine macros from one place, so its hold, strobes, address and data are registered here beside
+  // the macro and reach the pins a cycle later. The hold runs on the column's input clock, because it opens the
+  // column gate. A_BIST_EN goes to the pins directly, because every timed mode holds it by case analysis and it
+  // changes only after four cycles with every macro idle.
+  always_ff @(posedge clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= bist_hold;
+    end
+  end
+
+  always_ff @(posedge column_clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      pin_men <= 1'b0;
+    end else begin
+      pin_men <= bist_men;
+    end
+  end
+
+  // The other pins load only for an access of this column's macro, so the BIST pins of the macros not under test
+  // stay still.
+  always_ff @(posedge column_clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      pin_wen <= 1'b0;
+      pin_ren <= 1'b0;
+      pin_addr <= '0;
+      pin_data <= 1'b0;
+    end else if (bist_men) begin
+      pin_wen <= bist_wen;
+      pin_ren <= bist_ren;
+      pin_addr <= bist_addr;
+      pin_data <= bist_data;
     end
   end
 

@@ -169,7 +169,7 @@ module einbeck_core
   logic                   bist_wen;
   logic                   bist_ren;
   logic [9:0]             bist_addr;
-  logic [63:0]            bist_din;
+  logic                   bist_data;
   logic [15:0]            vec_rdata;
 
   // PASS-THROUGH PIXELS
@@ -208,13 +208,14 @@ module einbeck_core
     .orig_valid   (orig_valid),
     .orig_pixel   (orig_pixel),
     .active       (line_store_active),
+    .bist_rst_n   (core_por_n),
     .bist_enable  (bist_enable),
     .bist_hold    (bist_hold),
     .bist_men     (bist_men[7:0]),
     .bist_wen     (bist_wen),
     .bist_ren     (bist_ren),
     .bist_addr    (bist_addr),
-    .bist_din     (bist_din)
+    .bist_data    (bist_data)
   );
 
   vector_unit #(
@@ -238,13 +239,14 @@ module einbeck_core
     .block_vx         (block_vx),
     .block_vy         (block_vy),
     .block_weights    (block_weights),
+    .bist_rst_n       (core_por_n),
     .bist_enable      (bist_enable),
     .bist_hold        (bist_hold),
     .bist_men         (bist_men[8]),
     .bist_wen         (bist_wen),
     .bist_ren         (bist_ren),
     .bist_addr        (bist_addr[8:0]),
-    .bist_din         (bist_din[15:0]),
+    .bist_data        (bist_data),
     .vec_rdata        (vec_rdata),
     .active           (vector_active)
   );
@@ -385,7 +387,7 @@ module einbeck_core
     .bist_wen      (bist_wen),
     .bist_ren      (bist_ren),
     .bist_addr     (bist_addr),
-    .bist_din      (bist_din),
+    .bist_data     (bist_data),
     .bank_rdata    (bank_rdata),
     .bank_rvalid   (bank_rvalid),
     .vec_rdata     (vec_rdata)

@@ -25,13 +25,14 @@ module line_store
   output logic                     orig_valid,
   output logic [15:0]              orig_pixel,
   output logic                     active,
+  input  logic                     bist_rst_n,
   input  logic                     bist_enable,
   input  logic                     bist_hold,
   input  logic [BANKS-1:0]         bist_men,
   input  logic                     bist_wen,
   input  logic                     bist_ren,
   input  logic [9:0]               bist_addr,
-  input  logic [63:0]              bist_din
+  input  logic                     bist_data
 );
 
   // INPUT ENTRY
@@ -177,13 +178,14 @@ module line_store
       .rdata      (bank_rdata[j]),
       .rvalid     (bank_rvalid[j]),
       .active     (column_active[j]),
+      .bist_rst_n (bist_rst_n),
       .bist_enable(bist_enable),
       .bist_hold  (bist_hold),
       .bist_men   (bist_men[j]),
       .bist_wen   (bist_wen),
       .bist_ren   (bist_ren),
       .bist_addr  (bist_addr),
-      .bist_din   (bist_din)
+      .bist_data  (bist_data)
     );
   end
 

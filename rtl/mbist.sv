@@ -17,7 +17,7 @@ module mbist (
   output logic             bist_wen,
   output logic             bist_ren,
   output logic [9:0]       bist_addr,
-  output logic [63:0]      bist_din,
+  output logic             bist_data,          // write data, or the value that a read expects
   input  logic [7:0][63:0] bank_rdata,
   input  logic [7:0]       bank_rvalid,
   input  logic [15:0]      vec_rdata
@@ -83,7 +83,6 @@ module mbist (
   // 0: up w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1, 4: down r1 w0, 5: up r0
   logic [2:0] element;
   logic       second;                    // second operation on this address
-  logic       data_value;                // write data, or the value a read expects
   logic       down;
   logic       address_done;
   logic       element_done;
@@ -95,7 +94,6 @@ module mbist (
   assign element_done = address_done && bist_addr == (down ? 10'd0 : size_mask);
   assign turn = element == 3'd2 || element == 3'd4;
   assign stepped_address = (down ? bist_addr - 10'd1 : bist_addr + 10'd1) & size_mask;
-  assign bist_din = {64{data_value}};
 
   // NEXT OPERATION
   logic [2:0] next_element;
@@ -133,7 +131,7 @@ module mbist (
       bist_addr <= '0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
-      data_value <= 1'b0;
+      bist_data <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -160,7 +158,7 @@ module mbist (
               second <= 1'b0;
               bist_addr <= '0;
               bist_wen <= 1'b1;
-              data_value <= 1'b0;
+              bist_data <= 1'b0;
             end
           end
         end
@@ -175,7 +173,7 @@ module mbist (
             bist_addr <= next_address;
             bist_wen <= next_write;
             bist_ren <= !next_write;
-            data_value <= next_element[0] ^ !next_write;
+            bist_data <= next_element[0] ^ !next_write;
           end
         end
         default: begin                   // LEAVE
@@ -189,9 +187,10 @@ module mbist (
   end
 
   // READ CHECK
-  // Read data arrives two cycles after the read. A bank that does not flag it valid fails too.
-  logic [1:0] check;
-  logic [1:0] expect_value;
+  // Read data arrives three cycles after the read: one in the pin registers beside each macro, one in the macro
+  // and one in its read-data register. A bank that does not flag it valid fails too.
+  logic [2:0] check;
+  logic [2:0] expect_value;
   logic [8:0] mismatch;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -199,23 +198,23 @@ module mbist (
       check <= '0;
       expect_value <= '0;
     end else begin
-      check <= {check[0], bist_ren};
-      expect_value <= {expect_value[0], data_value};
+      check <= {check[1:0], bist_ren};
+      expect_value <= {expect_value[1:0], bist_data};
     end
   end
 
   for (genvar j = 0; j < 8; j++) begin : g_bank
-    assign mismatch[j] = !bank_rvalid[j] || (expect_value[1] ? !(&bank_rdata[j]) : |bank_rdata[j]);
+    assign mismatch[j] = !bank_rvalid[j] || (expect_value[2] ? !(&bank_rdata[j]) : |bank_rdata[j]);
   end
 
-  assign mismatch[8] = expect_value[1] ? !(&vec_rdata) : |vec_rdata;
+  assign mismatch[8] = expect_value[2] ? !(&vec_rdata) : |vec_rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= '0;
     end else if (accept) begin
       bist_fail <= '0;
-    end else if (check[1]) begin
+    end else if (check[2]) begin
       bist_fail <= bist_fail | (macro & mismatch);
     end
   end

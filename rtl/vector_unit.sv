@@ -22,13 +22,14 @@ module vector_unit
   output logic [7:0]                block_vx,
   output logic [4:0]                block_vy,
   output logic [CANDIDATES*4-1:0]   block_weights,
+  input  logic                      bist_rst_n,
   input  logic                      bist_enable,
   input  logic                      bist_hold,
   input  logic                      bist_men,
   input  logic                      bist_wen,
   input  logic                      bist_ren,
   input  logic [8:0]                bist_addr,
-  input  logic [15:0]               bist_din,
+  input  logic                      bist_data,
   output logic [15:0]               vec_rdata,
   output logic                      active
 );
@@ -41,6 +42,7 @@ module vector_unit
   logic walking;                       // reads of the current line are still to come
   logic store_men;
   logic inconsistency_valid;
+  logic hold;                          // bist_hold a cycle later
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -49,7 +51,7 @@ module vector_unit
     .gated_clk   (gated_clk)
   );
 
-  assign unit_enable = vec_valid | field_start | (line_start & field_interp) | bist_hold | walking | store_men |
+  assign unit_enable = vec_valid | field_start | (line_start & field_interp) | hold | walking | store_men |
                        inconsistency_valid | block_valid;
   assign active = unit_enable;
 
@@ -138,6 +140,11 @@ module vector_unit
   logic [8:0]  store_addr;
   logic [12:0] store_din;
   logic [15:0] store_dout;
+  logic        pin_men;
+  logic        pin_wen;
+  logic        pin_ren;
+  logic [8:0]  pin_addr;
+  logic        pin_data;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,19 +166,51 @@ module vector_unit
 
   sram_512x16 u_store (
     .clk       (gated_clk),
-    .men       (store_men & !bist_hold),
+    .men       (store_men & !hold),
     .wen       (store_wen),
     .ren       (!store_wen),
     .addr      (store_addr),
     .din       ({3'b000, store_din}),
     .dout      (store_dout),
     .bist_en   (bist_enable),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_men  (pin_men),
+    .bist_wen  (pin_wen),
+    .bist_ren  (pin_ren),
+    .bist_addr (pin_addr),
+    .bist_din  ({16{pin_data}})
   );
+
+  // BIST pins are registered beside the macro, as in the bank columns, and the hold on the unit's input clock,
+  // because it opens the unit gate.
+  always_ff @(posedge clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= bist_hold;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      pin_men <= 1'b0;
+    end else begin
+      pin_men <= bist_men;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      pin_wen <= 1'b0;
+      pin_ren <= 1'b0;
+      pin_addr <= '0;
+      pin_data <= 1'b0;
+    end else if (bist_men) begin
+      pin_wen <= bist_wen;
+      pin_ren <= bist_ren;
+      pin_addr <= bist_addr;
+      pin_data <= bist_data;
+    end
+  end
 
   // Read data is registered at the macro pins with no logic in front
   always_ff @(posedge gated_clk or negedge rst_n) begin

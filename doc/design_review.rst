@@ -285,3 +285,11 @@ release's timing report and one from a simulation of BIST. They have not had a r
        by case analysis. ``A_MEN`` and ``A_BIST_MEN`` stay low for at least two cycles on either side of every change
        of ``A_BIST_EN`` at the pins, and the run length is unchanged.
      - ``test=bist`` (``BIST_RESULT`` 0 and the run length); sign-off timing in ``bist``
+   * - E-2
+     - BIST started while ``CORE_RESET`` is held, or while the video clock is stopped, reports every macro failed
+       (``BIST_RESULT`` 0x1FF), although the specification says that BIST runs then. The read-data registers at the
+       macro pins were reset by the core pipeline's reset, so no read returned.
+     - medium
+     - The read-data registers of the bank columns and the vector store, like the new BIST registers, are reset by
+       ``rst_n`` alone. A simulation outside the testbench then gives ``BIST_RESULT`` 0 in both cases.
+     - not covered by a testbench run yet

@@ -519,8 +519,9 @@ around each change of ``A_BIST_EN``, as the macro datasheet requires. At the end
 ``STATUS.BIST_FAIL`` with ``BIST_RESULT`` if a macro failed. After BIST the line slots and vector rows hold test
 patterns, which no later field reads because every shown field writes its own lines first.
 
-Memory BIST is reset by ``rst_n`` alone, so it also runs while the video clock is stopped or a soft reset is held. A
-bank column's clock gate stays open while BIST holds the macros.
+Memory BIST is reset by ``rst_n`` alone, so it also runs while the video clock is stopped or a soft reset is held. So
+are the BIST registers beside each macro and the read-data registers at the macro pins, which return BIST reads as
+well as functional ones. A bank column's clock gate stays open while BIST holds the macros.
 
 ``mbist`` sits at the east end of the band, and its signals reach all nine macros. In the release each of them
 crossed the die within one cycle, and the BIST data bit, one register driving the 528 ``A_BIST_DIN`` pins, was the

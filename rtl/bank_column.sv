@@ -127,9 +127,10 @@ module bank_column (
 
   // READ DATA
   // A_DOUT goes straight into rdata with no logic in between, because the macro's clock-to-output leaves under
-  // 2 ns of the cycle. rdata loads on every column clock and is meaningful only with rvalid.
-  always_ff @(posedge column_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // 2 ns of the cycle. rdata loads on every column clock and is meaningful only with rvalid. BIST reads return
+  // here too, so these registers take the BIST reset and keep working while a soft reset holds the pipeline.
+  always_ff @(posedge column_clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
       issue_delayed <= 1'b0;
       rvalid <= 1'b0;
       rdata <= '0;

@@ -212,9 +212,10 @@ module vector_unit
     end
   end
 
-  // Read data is registered at the macro pins with no logic in front
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Read data is registered at the macro pins with no logic in front. BIST reads return here too, so the register
+  // takes the BIST reset.
+  always_ff @(posedge gated_clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
       vec_rdata <= '0;
     end else begin
       vec_rdata <= store_dout;

@@ -226,8 +226,13 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
      - The core chains start at bank column flops near the ``vid_prev`` pads, which now sit behind the pipeline gate, so
        shift hold at the chain heads needs more delay.
      - should fix
-     - Repaired by the flow's hold steps; starting each chain at a root-clocked flop is open.
-     - sign-off timing in ``shift``
+     - Each chain now starts at the flop nearest its scan-in pad that no clock gate drives. In the placement of this
+       change the core chains start at ``clk_rst`` flops and at read-side pointer synchronizers of the input and
+       vector FIFOs, 659 to 1506 um from their pads, where they started at read-data registers of column 5. The video
+       chain starts at the output buffer's ``rd_active``, the SPI chain at the slave's ``miso``. A synchronizer that
+       heads a chain is followed by its second stage, so no chain ends on a first stage.
+     - ``make scan-check`` and ``make check-floorplan`` (chains and synchronizers); sign-off timing in ``shift``, not
+       yet run on the new chains
    * - RV-9
      - The enable flops sit in ``clk_rst`` on the ungated branch, which the balance delays towards the latest sink,
        while the regional gates' clock pins lie near the root. The enable path therefore has the cycle less about 3
@@ -283,8 +288,10 @@ release's timing report and one from a simulation of BIST. They have not had a r
      - Each bank column and the vector unit register the BIST hold, strobes, address and data beside their macro, and
        the read check in ``mbist`` waits a cycle longer. ``A_BIST_EN`` stays direct, because every timed mode holds it
        by case analysis. ``A_MEN`` and ``A_BIST_MEN`` stay low for at least two cycles on either side of every change
-       of ``A_BIST_EN`` at the pins, and the run length is unchanged.
-     - ``test=bist`` (``BIST_RESULT`` 0 and the run length); sign-off timing in ``bist``
+       of ``A_BIST_EN`` at the pins, and the run length is unchanged. The stage adds 130 flops, which raise the
+       placed utilization from 52.6% to 53.3% of the fixed outline, over the 53% that the floorplan check allows.
+       That miss is open.
+     - ``test=bist`` (``BIST_RESULT`` 0 and the run length); sign-off timing in ``bist``, not yet run
    * - E-2
      - BIST started while ``CORE_RESET`` is held, or while the video clock is stopped, reports every macro failed
        (``BIST_RESULT`` 0x1FF), although the specification says that BIST runs then. The read-data registers at the

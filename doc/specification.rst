@@ -505,9 +505,10 @@ Modes
 
 Scan is full muxed-D scan with one chain group per clock domain, so no chain mixes clocks. Eight core chains run from
 ``vid_prev[7:0]`` to ``vid_out[7:0]``, the video chain from ``vid_vec[0]`` to ``irq``, and the SPI chain from
-``vid_vec[1]`` to ``bist_done``. In shift mode each scan input and output is timed against the clock of its own chain,
-with the budget of its pad. The output multiplexers for scan sit in the chip top. Clock gates pass the clock while
-``scan_en`` is 1.
+``vid_vec[1]`` to ``bist_done``. Each chain starts at the flop nearest its scan-in pad that no clock gate drives, so its
+scan input's hold is checked against the ungated branch of the tree. In shift mode each scan input and output is timed
+against the clock of its own chain, with the budget of its pad. The output multiplexers for scan sit in the chip top.
+Clock gates pass the clock while ``scan_en`` is 1.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -285,12 +285,12 @@ release's timing report and one from a simulation of BIST. They have not had a r
        the 528 ``A_BIST_DIN`` pins, was the worst setup path of the release (+0.253 ns at the slow corner in run
        signoff-empty), and the fourth ECO round had to repair it in run signoff-gates.
      - should fix
-     - Each bank column and the vector unit register the BIST hold, strobes, address and data beside their macro, and
-       the read check in ``mbist`` waits a cycle longer. ``A_BIST_EN`` stays direct, because every timed mode holds it
-       by case analysis. ``A_MEN`` and ``A_BIST_MEN`` stay low for at least two cycles on either side of every change
-       of ``A_BIST_EN`` at the pins, and the run length is unchanged. The stage adds 130 flops, which raise the
-       placed utilization from 52.6% to 53.3% of the fixed outline, over the 53% that the floorplan check allows.
-       That miss is open.
+     - Each bank column and the vector unit register the BIST strobes, address and data beside their macro, and the
+       read check in ``mbist`` waits a cycle longer. ``A_BIST_EN`` stays direct, because every timed mode holds it by
+       case analysis, and so does the BIST hold, a level that changes four cycles away from any access. ``A_MEN`` and
+       ``A_BIST_MEN`` stay low for at least three cycles on either side of every change of ``A_BIST_EN`` at the pins,
+       and the run length is unchanged. The stage adds about 130 flops, which raise the placed utilization from 52.6%
+       to 53.3% of the fixed outline, over the 53% that the floorplan check allows. That miss is open.
      - ``test=bist`` (``BIST_RESULT`` 0 and the run length); sign-off timing in ``bist``, not yet run
    * - E-2
      - BIST started while ``CORE_RESET`` is held, or while the video clock is stopped, reports every macro failed

@@ -527,23 +527,22 @@ well as functional ones. A bank column's clock gate stays open while BIST holds 
 ``mbist`` sits at the east end of the band, and its signals reach all nine macros. In the release each of them
 crossed the die within one cycle, and the BIST data bit, one register driving the 528 ``A_BIST_DIN`` pins, was the
 worst setup path (+0.253 ns at the slow corner in run signoff-empty). Each bank column and the vector unit therefore
-register the BIST signals beside their macro:
+register the signals of their macro's BIST port beside it, on the column clock. That clock runs while BIST holds
+the macros, and the macro shares it, so the registers and the macro pins see the same insertion delay.
 
-- The hold runs on the column's input clock, the pipeline clock, which runs while BIST holds the macros. The
-  registered hold opens the column gate and keeps the functional ``A_MEN`` low.
-- ``A_BIST_MEN`` runs on the column clock, which the macro shares, so the register and the macro pins see the same
-  insertion delay.
+- ``A_BIST_MEN`` is registered in every cycle.
 - ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR`` and the data bit, which drives every ``A_BIST_DIN`` pin of the
-  macro, run on the column clock too and load only for accesses of their own macro, so the BIST pins of the macros
-  not under test stay still.
+  macro, load only for accesses of their own macro, so the BIST pins of the macros not under test stay still.
 - ``A_BIST_EN`` is not registered. Every timed mode holds it by case analysis, and it changes only after four cycles
   in which every macro is idle.
+- The BIST hold, which opens the column gates and keeps the functional ``A_MEN`` low, is not registered either. It
+  is a level that changes four cycles away from any access.
 
 Every access thus reaches the pins a cycle after ``mbist`` issues it, and the read data returns to ``mbist`` three
-cycles after the read, where it is compared. At the pins ``A_MEN`` and ``A_BIST_MEN`` are low for at least two cycles
-before ``A_BIST_EN`` rises and five after, and for three cycles before it falls and at least five after. The stage
-leaves the run length as it was, 87,088 core cycles: 10 for each of the 8,704 words of the nine macros, and 48 for
-the waits of four cycles before ``A_BIST_EN`` rises, before and after each macro, and after it falls.
+cycles after the read, where it is compared. At the pins ``A_MEN`` and ``A_BIST_MEN`` are low for four cycles before
+``A_BIST_EN`` rises and five after, and for three cycles before it falls and four after. The stage leaves the run length
+as it was, 87,088 core cycles: 10 for each of the 8,704 words of the nine macros, and 48 for the waits of four cycles
+before ``A_BIST_EN`` rises, before and after each macro, and after it falls.
 
 Testing one macro at a time keeps the array current to one access per cycle, against about 0.6 accesses per cycle over
 eight banks in the interpolated workload.

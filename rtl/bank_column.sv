@@ -11,7 +11,7 @@ module bank_column (
   output logic        busy,              // forced write this cycle, read ignored
   output logic [63:0] rdata,
   output logic        rvalid,
-  output logic        active,            // a buffered write, a read in flight, or the BIST hold
+  output logic        active,            // a buffered write or a read in flight
   input  logic        bist_rst_n,
   input  logic        bist_enable,
   input  logic        bist_hold,
@@ -43,7 +43,6 @@ module bank_column (
   logic [63:0] macro_dout;
 
   // BIST PINS
-  logic        hold;                     // bist_hold a cycle later
   logic        pin_men;
   logic        pin_wen;
   logic        pin_ren;
@@ -51,7 +50,7 @@ module bank_column (
   logic        pin_data;
 
   // A read wins over a buffered write unless busy announced a forced write for this cycle.
-  assign access = !hold && (head_valid || read);
+  assign access = !bist_hold && (head_valid || read);
   assign write_now = head_valid && (busy || !read);
   assign read_now = read && !busy;
   assign pop = access && write_now;
@@ -60,8 +59,8 @@ module bank_column (
 
   // COLUMN CLOCK
   // The macro and the registers at its pins share this gate, so both see the same insertion delay.
-  assign column_enable = read || write || head_valid || issue_delayed || rvalid || hold;
-  assign active = head_valid || issue_delayed || rvalid || hold;
+  assign column_enable = read || write || head_valid || issue_delayed || rvalid || bist_hold;
+  assign active = head_valid || issue_delayed || rvalid;
 
   clock_gate u_gate (
     .clk        (clk),
@@ -142,18 +141,9 @@ module bank_column (
   end
 
   // BIST PIN REGISTERS
-  // BIST drives all nine macros from one place, so its hold, strobes, address and data are registered here beside
-  // the macro and reach the pins a cycle later. The hold runs on the column's input clock, because it opens the
-  // column gate. A_BIST_EN goes to the pins directly, because every timed mode holds it by case analysis and it
-  // changes only after four cycles with every macro idle.
-  always_ff @(posedge clk or negedge bist_rst_n) begin
-    if (!bist_rst_n) begin
-      hold <= 1'b0;
-    end else begin
-      hold <= bist_hold;
-    end
-  end
-
+  // BIST drives all nine macros from one place, so its strobes, address and data are registered here beside the
+  // macro and reach the pins a cycle later. A_BIST_EN goes to the pins directly, because every timed mode holds it
+  // by case analysis and it changes only after four cycles with every macro idle.
   always_ff @(posedge column_clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       pin_men <= 1'b0;

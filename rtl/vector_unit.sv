@@ -42,7 +42,6 @@ module vector_unit
   logic walking;                       // reads of the current line are still to come
   logic store_men;
   logic inconsistency_valid;
-  logic hold;                          // bist_hold a cycle later
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -51,7 +50,7 @@ module vector_unit
     .gated_clk   (gated_clk)
   );
 
-  assign unit_enable = vec_valid | field_start | (line_start & field_interp) | hold | walking | store_men |
+  assign unit_enable = vec_valid | field_start | (line_start & field_interp) | bist_hold | walking | store_men |
                        inconsistency_valid | block_valid;
   assign active = unit_enable;
 
@@ -166,7 +165,7 @@ module vector_unit
 
   sram_512x16 u_store (
     .clk       (gated_clk),
-    .men       (store_men & !hold),
+    .men       (store_men & !bist_hold),
     .wen       (store_wen),
     .ren       (!store_wen),
     .addr      (store_addr),
@@ -180,16 +179,7 @@ module vector_unit
     .bist_din  ({16{pin_data}})
   );
 
-  // BIST pins are registered beside the macro, as in the bank columns, and the hold on the unit's input clock,
-  // because it opens the unit gate.
-  always_ff @(posedge clk or negedge bist_rst_n) begin
-    if (!bist_rst_n) begin
-      hold <= 1'b0;
-    end else begin
-      hold <= bist_hold;
-    end
-  end
-
+  // BIST pins are registered beside the macro, as in the bank columns
   always_ff @(posedge gated_clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       pin_men <= 1'b0;

@@ -227,10 +227,10 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
        shift hold at the chain heads needs more delay.
      - should fix
      - Each chain now starts at the flop nearest its scan-in pad that no clock gate drives. In the placement of this
-       change the core chains start at ``clk_rst`` flops and at read-side pointer synchronizers of the input and
-       vector FIFOs, 659 to 1506 um from their pads, where they started at read-data registers of column 5. The video
-       chain starts at the output buffer's ``rd_active``, the SPI chain at the slave's ``miso``. A synchronizer that
-       heads a chain is followed by its second stage, so no chain ends on a first stage.
+       change the core chains start at ``clk_rst`` flops and at read-side pointer synchronizers of the input FIFO,
+       671 to 1346 um from their pads, where they started at read-data registers of column 5. The video chain starts
+       at ``vid_in``'s ``capture_enable``, the SPI chain at the first stage of the slave's acknowledge synchronizer. A
+       synchronizer that heads a chain is followed by its second stage, so no chain ends on a first stage.
      - ``make scan-check`` and ``make check-floorplan`` (chains and synchronizers); sign-off timing in ``shift``, not
        yet run on the new chains
    * - RV-9
@@ -289,8 +289,8 @@ release's timing report and one from a simulation of BIST. They have not had a r
        read check in ``mbist`` waits a cycle longer. ``A_BIST_EN`` stays direct, because every timed mode holds it by
        case analysis, and so does the BIST hold, a level that changes four cycles away from any access. ``A_MEN`` and
        ``A_BIST_MEN`` stay low for at least three cycles on either side of every change of ``A_BIST_EN`` at the pins,
-       and the run length is unchanged. The stage adds about 130 flops, which raise the placed utilization from 52.6%
-       to 53.3% of the fixed outline, over the 53% that the floorplan check allows. That miss is open.
+       and the run length is unchanged. The stage adds 129 flops, which raise the placed utilization from 52.6% to
+       53.2% of the fixed outline, over the 53% that the floorplan check allows. That miss is open.
      - ``test=bist`` (``BIST_RESULT`` 0 and the run length); sign-off timing in ``bist``, not yet run
    * - E-2
      - BIST started while ``CORE_RESET`` is held, or while the video clock is stopped, reports every macro failed

@@ -180,7 +180,8 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
      - should fix
      - The synchronizer runs on the pipeline clock. A line starts only from an input entry, which opens the region,
        and its first pixel reaches the buffer several cycles after the three edges that the write side needs to
-       leave reset.
+       leave reset. On the root clock synthesis had merged it with the underflow receiver's reset synchronizer, which
+       has the same inputs, so the move costs two flops.
      - ``test=reset_core``, ``test=reset_video`` and ``test=clock_stop``, each of which shows a whole field after the
        reset
    * - RV-3
@@ -289,8 +290,9 @@ release's timing report and one from a simulation of BIST. They have not had a r
        read check in ``mbist`` waits a cycle longer. ``A_BIST_EN`` stays direct, because every timed mode holds it by
        case analysis, and so does the BIST hold, a level that changes four cycles away from any access. ``A_MEN`` and
        ``A_BIST_MEN`` stay low for at least three cycles on either side of every change of ``A_BIST_EN`` at the pins,
-       and the run length is unchanged. The stage adds 129 flops, which raise the placed utilization from 52.6% to
-       53.2% of the fixed outline, over the 53% that the floorplan check allows. That miss is open.
+       and the run length is unchanged. The stage adds 127 flops and RV-2 two more, which raise the placed
+       utilization from 52.6% to 53.2% of the fixed outline, over the 53% that the floorplan check allows. That miss
+       is open.
      - ``test=bist`` (``BIST_RESULT`` 0 and the run length); sign-off timing in ``bist``, not yet run
    * - E-2
      - BIST started while ``CORE_RESET`` is held, or while the video clock is stopped, reports every macro failed

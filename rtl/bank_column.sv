@@ -41,20 +41,14 @@ module bank_column (
   logic        column_enable;
   logic [9:0]  macro_addr;
   logic [63:0] macro_dout;
-
-  // BIST PINS
-  logic        pin_men;
-  logic        pin_wen;
-  logic        pin_ren;
-  logic [9:0]  pin_addr;
-  logic        pin_data;
+  logic        pin_data;                 // BIST write data, registered beside the macro
 
   // A read wins over a buffered write unless busy announced a forced write for this cycle.
   assign access = !bist_hold && (head_valid || read);
   assign write_now = head_valid && (busy || !read);
   assign read_now = read && !busy;
   assign pop = access && write_now;
-  assign issue = (access && read_now) || (pin_men && pin_ren);
+  assign issue = (access && read_now) || (bist_men && bist_ren);
   assign macro_addr = read_now ? read_addr : head_addr;
 
   // COLUMN CLOCK
@@ -78,10 +72,10 @@ module bank_column (
     .din      (head_data),
     .dout     (macro_dout),
     .bist_en  (bist_enable),
-    .bist_men (pin_men),
-    .bist_wen (pin_wen),
-    .bist_ren (pin_ren),
-    .bist_addr(pin_addr),
+    .bist_men (bist_men),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr),
     .bist_din ({64{pin_data}})
   );
 
@@ -140,30 +134,13 @@ module bank_column (
     end
   end
 
-  // BIST PIN REGISTERS
-  // BIST drives all nine macros from one place, so its strobes, address and data are registered here beside the
-  // macro and reach the pins a cycle later. A_BIST_EN goes to the pins directly, because every timed mode holds it
-  // by case analysis and it changes only after four cycles with every macro idle.
+  // BIST DATA
+  // The data bit drives all 64 A_BIST_DIN pins, so it is registered here and fans out beside the macro. mbist sends
+  // it a cycle ahead of its access. The BIST strobes and address cross the die in time and are not registered.
   always_ff @(posedge column_clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
-      pin_men <= 1'b0;
-    end else begin
-      pin_men <= bist_men;
-    end
-  end
-
-  // The other pins load only for an access of this column's macro, so the BIST pins of the macros not under test
-  // stay still.
-  always_ff @(posedge column_clk or negedge bist_rst_n) begin
-    if (!bist_rst_n) begin
-      pin_wen <= 1'b0;
-      pin_ren <= 1'b0;
-      pin_addr <= '0;
       pin_data <= 1'b0;
-    end else if (bist_men) begin
-      pin_wen <= bist_wen;
-      pin_ren <= bist_ren;
-      pin_addr <= bist_addr;
+    end else begin
       pin_data <= bist_data;
     end
   end

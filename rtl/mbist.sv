@@ -17,7 +17,7 @@ module mbist (
   output logic             bist_wen,
   output logic             bist_ren,
   output logic [9:0]       bist_addr,
-  output logic             bist_data,          // write data, or the value that a read expects
+  output logic             bist_data,          // data of the next access, a cycle ahead of its address
   input  logic [7:0][63:0] bank_rdata,
   input  logic [7:0]       bank_rvalid,
   input  logic [15:0]      vec_rdata
@@ -100,6 +100,7 @@ module mbist (
   logic       next_second;
   logic [9:0] next_address;
   logic       next_write;
+  logic       next_data;                 // write data, or the value a read expects
 
   always_comb begin
     next_element = element;
@@ -118,6 +119,12 @@ module mbist (
   end
 
   assign next_write = next_second || next_element == 3'd0;
+  assign next_data = next_element[0] ^ !next_write;
+
+  // WRITE DATA
+  // The bank columns and the vector unit register the data bit beside their macro, so it leaves here a cycle ahead
+  // of the address and strobes. In a settle wait it is the 0 of the first write.
+  assign bist_data = state == RUN && next_data;
 
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -131,7 +138,6 @@ module mbist (
       bist_addr <= '0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
-      bist_data <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -158,7 +164,6 @@ module mbist (
               second <= 1'b0;
               bist_addr <= '0;
               bist_wen <= 1'b1;
-              bist_data <= 1'b0;
             end
           end
         end
@@ -173,7 +178,6 @@ module mbist (
             bist_addr <= next_address;
             bist_wen <= next_write;
             bist_ren <= !next_write;
-            bist_data <= next_element[0] ^ !next_write;
           end
         end
         default: begin                   // LEAVE
@@ -187,9 +191,9 @@ module mbist (
   end
 
   // READ CHECK
-  // Read data arrives three cycles after the read: one in the pin registers beside each macro, one in the macro
-  // and one in its read-data register. A bank that does not flag it valid fails too.
-  logic [2:0] check;
+  // Read data arrives two cycles after the read. Its expected value left on bist_data a cycle before the read, so
+  // it is delayed by three. A bank that does not flag it valid fails too.
+  logic [1:0] check;
   logic [2:0] expect_value;
   logic [8:0] mismatch;
 
@@ -198,7 +202,7 @@ module mbist (
       check <= '0;
       expect_value <= '0;
     end else begin
-      check <= {check[1:0], bist_ren};
+      check <= {check[0], bist_ren};
       expect_value <= {expect_value[1:0], bist_data};
     end
   end
@@ -214,7 +218,7 @@ module mbist (
       bist_fail <= '0;
     end else if (accept) begin
       bist_fail <= '0;
-    end else if (check[2]) begin
+    end else if (check[1]) begin
       bist_fail <= bist_fail | (macro & mismatch);
     end
   end

@@ -139,11 +139,7 @@ module vector_unit
   logic [8:0]  store_addr;
   logic [12:0] store_din;
   logic [15:0] store_dout;
-  logic        pin_men;
-  logic        pin_wen;
-  logic        pin_ren;
-  logic [8:0]  pin_addr;
-  logic        pin_data;
+  logic        pin_data;                 // BIST write data, registered beside the macro
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,32 +168,18 @@ module vector_unit
     .din       ({3'b000, store_din}),
     .dout      (store_dout),
     .bist_en   (bist_enable),
-    .bist_men  (pin_men),
-    .bist_wen  (pin_wen),
-    .bist_ren  (pin_ren),
-    .bist_addr (pin_addr),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
     .bist_din  ({16{pin_data}})
   );
 
-  // BIST pins are registered beside the macro, as in the bank columns
+  // BIST write data is registered beside the macro, as in the bank columns
   always_ff @(posedge gated_clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
-      pin_men <= 1'b0;
-    end else begin
-      pin_men <= bist_men;
-    end
-  end
-
-  always_ff @(posedge gated_clk or negedge bist_rst_n) begin
-    if (!bist_rst_n) begin
-      pin_wen <= 1'b0;
-      pin_ren <= 1'b0;
-      pin_addr <= '0;
       pin_data <= 1'b0;
-    end else if (bist_men) begin
-      pin_wen <= bist_wen;
-      pin_ren <= bist_ren;
-      pin_addr <= bist_addr;
+    end else begin
       pin_data <= bist_data;
     end
   end

@@ -227,11 +227,11 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
      - The core chains start at bank column flops near the ``vid_prev`` pads, which now sit behind the pipeline gate, so
        shift hold at the chain heads needs more delay.
      - should fix
-     - Each chain now starts at the flop nearest its scan-in pad that no clock gate drives. In the placement of this
-       change the core chains start at ``clk_rst`` flops and at read-side pointer synchronizers of the input FIFO,
-       671 to 1346 um from their pads, where they started at read-data registers of column 5. The video chain starts
-       at ``vid_in``'s ``capture_enable``, the SPI chain at the first stage of the slave's acknowledge synchronizer. A
-       synchronizer that heads a chain is followed by its second stage, so no chain ends on a first stage.
+     - Each chain now starts at the flop nearest its scan-in pad that no clock gate drives. In the placement of the
+       current RTL the core chains start at ``clk_rst`` flops and at read-side pointer synchronizers of the input
+       FIFO, 695 to 1432 um from their pads, where they started at read-data registers of column 5. The video chain
+       starts at the output buffer's ``rd_active``, the SPI chain at the slave's ``miso`` register. A synchronizer
+       that heads a chain is followed by its second stage, so no chain ends on a first stage.
      - ``make scan-check`` and ``make check-floorplan`` (chains and synchronizers); sign-off timing in ``shift``, not
        yet run on the new chains
    * - RV-9
@@ -283,22 +283,25 @@ release's timing report and one from a simulation of BIST. They have not had a r
      - covered by
    * - E-1
      - ``mbist`` drives all nine macros from the east end of the band in one cycle. Its data bit, one register driving
-       the 528 ``A_BIST_DIN`` pins, was the worst setup path of the release (+0.253 ns at the slow corner in run
-       signoff-empty), and the fourth ECO round had to repair it in run signoff-gates.
+       the 528 ``A_BIST_DIN`` pins, was the worst setup path of the release, and the fourth ECO round had to repair it
+       in run signoff-gates. In the released database's sign-off timing (run signoff-empty), the worst setup slack at
+       the slow corner in ``func`` and ``bist`` was +0.257 ns at ``A_BIST_DIN``, +4.15 ns at ``A_BIST_ADDR``,
+       +4.16 ns at ``A_BIST_MEN``, +4.81 ns at ``A_BIST_WEN`` and +5.13 ns at ``A_BIST_REN``.
      - should fix
-     - Each bank column and the vector unit register the BIST strobes, address and data beside their macro, and the
-       read check in ``mbist`` waits a cycle longer. ``A_BIST_EN`` stays direct, because every timed mode holds it by
-       case analysis, and so does the BIST hold, a level that changes four cycles away from any access. ``A_MEN`` and
-       ``A_BIST_MEN`` stay low for at least three cycles on either side of every change of ``A_BIST_EN`` at the pins,
-       and the run length is unchanged. The stage adds 127 flops and RV-2 two more, which raise the placed
-       utilization from 52.6% to 53.2% of the fixed outline, over the 53% that the floorplan check allows. That miss
-       is open.
-     - ``test=bist`` (``BIST_RESULT`` 0 and the run length); sign-off timing in ``bist``, not yet run
+     - Only the data bit is registered, in each bank column and in the vector unit beside their macro, and ``mbist``
+       sends it a cycle ahead of its access. The address and strobes stay direct because their paths have over 4 ns to
+       spare, and so do ``A_BIST_EN`` and the hold, which change only four cycles away from any access. The read check
+       keeps its two cycles. ``A_MEN`` and ``A_BIST_MEN`` stay low for four cycles on either side of every change of
+       ``A_BIST_EN`` at the pins, and a run still lasts 87,088 cycles. Registering the strobes and address as well
+       cost 118 more flops and took placed utilization to 53.2%, over the 53% that the floorplan check allows. With
+       the data registers alone it is 52.7%.
+     - ``test=bist`` (``BIST_RESULT`` 0); ``make check-floorplan``; sign-off timing in ``bist``, not yet run
    * - E-2
      - BIST started while ``CORE_RESET`` is held, or while the video clock is stopped, reports every macro failed
        (``BIST_RESULT`` 0x1FF), although the specification says that BIST runs then. The read-data registers at the
        macro pins were reset by the core pipeline's reset, so no read returned.
      - medium
-     - The read-data registers of the bank columns and the vector store, like the new BIST registers, are reset by
-       ``rst_n`` alone. A simulation outside the testbench then gives ``BIST_RESULT`` 0 in both cases.
+     - The read-data registers of the bank columns and the vector store, like the BIST data registers, are reset by
+       ``rst_n`` alone. A simulation outside the testbench then gives ``BIST_RESULT`` 0 in both cases, and 0x1FF
+       with the read-data registers back on the pipeline reset.
      - not covered by a testbench run yet

@@ -273,10 +273,11 @@ video processing is stopped:
 #. Set ``ENABLE`` again. Video resumes at the next field. The test patterns left in the SRAMs are never read, because
    every shown field writes its own lines first.
 
-A request while ``ENABLE`` is 1 or a field is active is refused with ``STATUS.BIST_REFUSED`` (bit 2), and nothing
-else changes. The March C- sequence in ``rtl/mbist.sv`` takes 10 cycles for each word, 87,040 cycles over the nine
-macros, and about 50 more for the waits around each macro, so a run lasts about 0.87 ms at 100 MHz. This is counted
-from the RTL and was not measured. The testbench run ``test=bist`` allows 3 ms.
+A request while ``ENABLE`` is 1 or a field is active is refused with ``STATUS.BIST_REFUSED`` (bit 2), and nothing else
+changes. The March C- sequence takes 10 cycles for each word, 87,040 cycles over the nine macros, and 48 more for the
+waits around them. A run lasts 87,088 ``clk_core`` cycles (0.871 ms at 100 MHz), measured by a probe on
+``BIST_RUNNING`` in a simulation of the testbench run ``test=bist``, and ``bist_done`` rises one cycle after it ends.
+The testbench waits up to 3 ms for it.
 
 .. list-table::
    :header-rows: 1

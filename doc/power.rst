@@ -570,8 +570,11 @@ from ``make metrics-ir-bist METRICS_BUILD=build/power-dev`` on the same database
 workload's own power.
 
 The SRAM power of a BIST window holds more than the macro under test. The one ``bist_hold`` of ``mbist`` opens every
-column gate, and the BIST address and data buses reach all nine macros, so each bank that is not under test draws
-1.1 mW, nearly all of it in its BIST input pins (7.7 of the 19.1 mW in the window of column 0).
+column gate, and the BIST address and strobes reach all nine macros. In the release the data bit did too, and each
+bank that was not under test drew 1.1 mW, nearly all of it in its BIST input pins (7.7 of the 19.1 mW in the window
+of column 0). The data bit now reaches each macro through a register beside it, which follows ``mbist`` in every
+cycle of BIST, so the ``A_BIST_DIN`` and ``A_BIST_ADDR`` pins of the banks not under test still toggle as in the
+release, and the nine registers add their own small load. This has not been measured on the current RTL.
 
 In run signoff-gates, ``make metrics-ir-bist`` with the counted SRAM figures reads 2.63 mV (0.219%) on VDD and
 2.33 mV (0.194%) on VSS, both with BIST on column 5. The sign-off command's IR check at the workload's power, with

@@ -414,7 +414,8 @@ read-data register share the column gate and the regional gate above it, and ``f
 share the regional gate, so common path removal takes it out. It still counts on every path that leaves one tree
 for another:
 
-- ``mbist`` in the control region to the BIST registers beside the macros in the pipeline region, in ``bist``,
+- ``mbist`` in the control region to the macros' BIST pins and the BIST data registers beside them in the pipeline
+  region, in ``bist``,
 - configuration registers into the pipeline,
 - the always-on registers to either region and back,
 - the first scan flops of each chain in ``shift``.
@@ -521,28 +522,22 @@ around each change of ``A_BIST_EN``, as the macro datasheet requires. At the end
 patterns, which no later field reads because every shown field writes its own lines first.
 
 Memory BIST is reset by ``rst_n`` alone, so it also runs while the video clock is stopped or a soft reset is held. So
-are the BIST registers beside each macro and the read-data registers at the macro pins, which return BIST reads as
-well as functional ones. A bank column's clock gate stays open while BIST holds the macros.
+are the BIST data registers beside each macro and the read-data registers at the macro pins, which return BIST reads
+as well as functional ones. A bank column's clock gate stays open while BIST holds the macros.
 
-``mbist`` sits at the east end of the band, and its signals reach all nine macros. In the release each of them
-crossed the die within one cycle, and the BIST data bit, one register driving the 528 ``A_BIST_DIN`` pins, was the
-worst setup path (+0.253 ns at the slow corner in run signoff-empty). Each bank column and the vector unit therefore
-register the signals of their macro's BIST port beside it, on the column clock. That clock runs while BIST holds
-the macros, and the macro shares it, so the registers and the macro pins see the same insertion delay.
+``mbist`` sits at the east end of the band and drives all nine macros. The hold, ``A_BIST_EN``, the strobes and the
+address reach the macro pins directly. The strobes and the address have more than 4 ns to spare at the slow corner,
+and the hold and ``A_BIST_EN`` change only four cycles away from any access. The data bit of the March pattern drives
+every ``A_BIST_DIN`` pin, 528 in all, and was the worst setup path of the release. Each bank column and the vector
+unit therefore register it beside their macro, on the column clock that the macro shares, and each register drives
+only the 64 or 16 pins of its own macro. ``mbist`` sends the bit a cycle ahead of its access, so that it reaches the
+pins in the same cycle as the address and ``A_BIST_WEN``. The read data returns to ``mbist`` two cycles after the
+read, where it is compared with the bit sent for that read three cycles earlier.
 
-- ``A_BIST_MEN`` is registered in every cycle.
-- ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR`` and the data bit, which drives every ``A_BIST_DIN`` pin of the
-  macro, load only for accesses of their own macro, so the BIST pins of the macros not under test stay still.
-- ``A_BIST_EN`` is not registered. Every timed mode holds it by case analysis, and it changes only after four cycles
-  in which every macro is idle.
-- The BIST hold, which opens the column gates and keeps the functional ``A_MEN`` low, is not registered either. It
-  is a level that changes four cycles away from any access.
-
-Every access thus reaches the pins a cycle after ``mbist`` issues it, and the read data returns to ``mbist`` three
-cycles after the read, where it is compared. At the pins ``A_MEN`` and ``A_BIST_MEN`` are low for four cycles before
-``A_BIST_EN`` rises and five after, and for three cycles before it falls and four after. The stage leaves the run length
-as it was, 87,088 core cycles: 10 for each of the 8,704 words of the nine macros, and 48 for the waits of four cycles
-before ``A_BIST_EN`` rises, before and after each macro, and after it falls.
+At the pins ``A_MEN`` and ``A_BIST_MEN`` are low for four cycles before ``A_BIST_EN`` rises and four after, and for
+four cycles before it falls and four after. A run lasts 87,088 core cycles: 10 for each of the 8,704 words of the nine
+macros, and 48 for twelve waits of four cycles (before ``A_BIST_EN`` rises, before each macro, after the last macro
+and after ``A_BIST_EN`` falls).
 
 Testing one macro at a time keeps the array current to one access per cycle, against about 0.6 accesses per cycle over
 eight banks in the interpolated workload.

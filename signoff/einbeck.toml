@@ -94,8 +94,8 @@ scheme = "synchroniser"
 from = ["u_core.u_out_fmt.u_buffer.rd_gray", "u_core.u_out_fmt.u_buffer.wr_gray",
         "u_core.u_vid_in.u_input_fifo.rd_gray", "u_core.u_vid_in.u_input_fifo.wr_gray",
         "u_core.u_vid_in.u_vector_fifo.rd_gray", "u_core.u_vid_in.u_vector_fifo.wr_gray",
-        "u_core.u_vid_in.u_vector_fifo.rd_count[3]"]
-reason = "Gray pointers of the three FIFOs; synthesis merged the top bit of the vector FIFO's binary read count with the equal top bit of its Gray count"
+        "u_core.u_vid_in.u_vector_fifo.wr_count[3]"]
+reason = "Gray pointers of the three FIFOs; synthesis merged the top bit of the vector FIFO's Gray write pointer into the equal top bit of its binary write count, which keeps the count's name"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -118,7 +118,7 @@ reason = "the SPI side has no clock of its own while idle: the host keeps spi_sc
 scheme = "reset"
 from = ["rst_n", "u_core.u_clk_rst.u_core_reset.stage2", "u_core.u_clk_rst.u_vid_reset.stage2",
         "u_core.u_clk_rst.vid_hold_n"]
-to = ["u_core.u_clk_rst.*", "u_core.u_vid_in.u_vector_fifo.*"]
+to = ["u_core.u_clk_rst.*", "u_core.u_vid_in.u_vector_fifo.*", "u_core.u_out_fmt.u_buffer.u_wr_reset.*"]
 reason = "the chip reset and the domain resets enter each domain through its reset synchronizer"
 
 [[crossing]]

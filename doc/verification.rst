@@ -304,10 +304,10 @@ Coverage is part of the sign-off step in ``scripts/ci_test.sh``, so CI fails whe
      - value
      - command
    * - lines
-     - 99.7% (1024 of 1027)
+     - 99.7% (1064 of 1067)
      - ``signoff run signoff/einbeck.toml --only lock,design,bench,coverage -j 3``
    * - branches
-     - 99.2% (468 of 472)
+     - 99.2% (484 of 488)
      - the same run
    * - mutants, all modules
      - 28 of 30 caught, 3 more proved equivalent

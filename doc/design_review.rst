@@ -178,8 +178,12 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
      - The output buffer's write-side reset synchronizer is still clocked by the root ``core_clk``, so the always-on
        tree may have to reach the east end of the band for two flops.
      - should fix
-     - Open. It can move to the pipeline clock, since nothing waits on that side before the region opens.
-     - not yet
+     - The synchronizer runs on the pipeline clock. A line starts only from an input entry, which opens the region,
+       and its first pixel reaches the buffer several cycles after the three edges that the write side needs to
+       leave reset. On the root clock synthesis had merged it with the underflow receiver's reset synchronizer, which
+       has the same inputs, so the move costs two flops.
+     - ``test=reset_core``, ``test=reset_video`` and ``test=clock_stop``, each of which shows a whole field after the
+       reset
    * - RV-3
      - The stop threshold of the output buffer is 9 free entries in the RTL, and the specification still gave 17 and
        the figures derived from it.
@@ -202,24 +206,34 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
      - The capture request opens on vector lines of any valid field, regardless of field type, so ``test=reset_core``
        needs 288 lines to reach a blanking line with the region closed.
      - should fix
-     - Open. Requesting the clock for vector lines of interpolated fields only would save capture power and let the
-       case return to 16 lines.
-     - not yet
+     - The request takes vector lines only in interpolated fields, whose vectors are used, so an original field's
+       blanking lines leave the region closed outside the timing codes. In the testbench's pass-through case the
+       capture clock runs in 139,410 of 249,913 video cycles, against 192,038 before.
+     - ``test=reset_core`` at 16 lines pulses ``CORE_RESET`` in a blanking line of an original field; the
+       ``capture_clock_running`` assertion in every run
    * - RV-7
      - ``next_delay`` and ``vec_delay`` load under their hold enables, so synthesis puts a register-level gate ahead of
        the ``vid_next`` and ``vid_vec`` port registers.
      - should fix
-     - Open in the RTL. In run signoff-gates sign-off's clocks check failed on it: the vid_clk port registers were
+     - The port registers of ``vid_next`` and ``vid_vec`` now take every byte with no enable, and the hold enables act
+       on the two stages behind them, so every video port register is clocked by the root ``vid_clk`` with no gate.
+       Before this, in run signoff-gates, sign-off's clocks check failed on it: the vid_clk port registers were
        clocked 1.72 to 2.40 ns against the clock's mean of 2.99 ns, which allows 0.556 ns. The fourth ECO round
        (flow/eco_close.tcl) delays the early port registers' clocks to the mean, and the fifth (flow/eco_trim.tcl)
-       the last flop of the video scan chain, a port register in ``shift``.
-     - sign-off's clocks check on the port registers, runs signoff-close and signoff-trim
+       the last flop of the video scan chain, a port register in ``shift``. Both rounds stay in the flow.
+     - the synthesized netlist (no gate on the port registers' clocks); every run compares ``vid_out`` with the
+       model; sign-off's clocks check on the port registers
    * - RV-8
      - The core chains start at bank column flops near the ``vid_prev`` pads, which now sit behind the pipeline gate, so
        shift hold at the chain heads needs more delay.
      - should fix
-     - Repaired by the flow's hold steps; starting each chain at a root-clocked flop is open.
-     - sign-off timing in ``shift``
+     - Each chain now starts at the flop nearest its scan-in pad that no clock gate drives. In the placement of the
+       current RTL the core chains start at ``clk_rst`` flops and at read-side pointer synchronizers of the input
+       FIFO, 695 to 1432 um from their pads, where they started at read-data registers of column 5. The video chain
+       starts at the output buffer's ``rd_active``, the SPI chain at the slave's ``miso`` register. A synchronizer
+       that heads a chain is followed by its second stage, so no chain ends on a first stage.
+     - ``make scan-check`` and ``make check-floorplan`` (chains and synchronizers); sign-off timing in ``shift``, not
+       yet run on the new chains
    * - RV-9
      - The enable flops sit in ``clk_rst`` on the ungated branch, which the balance delays towards the latest sink,
        while the regional gates' clock pins lie near the root. The enable path therefore has the cycle less about 3
@@ -242,11 +256,52 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
        ``rows_in_use`` set in the vector unit, so the next field's first vector write fires the ``row_slot_free``
        assertion. It predates the regional gates and only affects the assertion, since the cut field is dropped.
      - low
-     - Open. Clearing ``rows_in_use`` at the field start fixes it; no run has this scenario yet.
-     - not covered
+     - Every field start clears ``rows_in_use``. The interface note states what the output shows: the rest of the
+       cut field is blanking, and the next field is shown whole if the release comes before its last blanking SAV.
+     - ``test=reset_video`` resets the video domain in the blanking after field 2 and expects field 3 whole
    * - RV-13
      - A ``VIDEO_RESET`` released after the last blanking SAV ahead of a field skips that field, and the interface note
        did not say so.
      - low
      - The interface note states the rule.
      - doc/interface.rst
+
+Functional ECO
+--------------
+
+Two more cases came up during the functional ECO that closed RV-2, RV-6, RV-7, RV-8 and RV-12, one from the
+release's timing report and one from a simulation of BIST. They have not had a reading of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - ``mbist`` drives all nine macros from the east end of the band in one cycle. Its data bit, one register driving
+       the 528 ``A_BIST_DIN`` pins, was the worst setup path of the release, and the fourth ECO round had to repair it
+       in run signoff-gates. In the released database's sign-off timing (run signoff-empty), the worst setup slack at
+       the slow corner in ``func`` and ``bist`` was +0.257 ns at ``A_BIST_DIN``, +4.15 ns at ``A_BIST_ADDR``,
+       +4.16 ns at ``A_BIST_MEN``, +4.81 ns at ``A_BIST_WEN`` and +5.13 ns at ``A_BIST_REN``.
+     - should fix
+     - Only the data bit is registered, in each bank column and in the vector unit beside their macro, and ``mbist``
+       sends it a cycle ahead of its access. The address and strobes stay direct because their paths have over 4 ns to
+       spare, and so do ``A_BIST_EN`` and the hold, which change only four cycles away from any access. The read check
+       keeps its two cycles. ``A_MEN`` and ``A_BIST_MEN`` stay low for four cycles on either side of every change of
+       ``A_BIST_EN`` at the pins, and a run still lasts 87,088 cycles. Registering the strobes and address as well
+       cost 118 more flops and took placed utilization to 53.2%, over the 53% that the floorplan check allows. With
+       the data registers alone it is 52.7%.
+     - ``test=bist`` (``BIST_RESULT`` 0); ``make check-floorplan``; sign-off timing in ``bist``, not yet run
+   * - E-2
+     - BIST started while ``CORE_RESET`` is held, or while the video clock is stopped, reports every macro failed
+       (``BIST_RESULT`` 0x1FF), although the specification says that BIST runs then. The read-data registers at the
+       macro pins were reset by the core pipeline's reset, so no read returned.
+     - medium
+     - The read-data registers of the bank columns and the vector store, like the BIST data registers, are reset by
+       ``rst_n`` alone. A simulation outside the testbench then gives ``BIST_RESULT`` 0 in both cases, and 0x1FF
+       with the read-data registers back on the pipeline reset.
+     - not covered by a testbench run yet

@@ -12,13 +12,14 @@ module bank_column (
   output logic [63:0] rdata,
   output logic        rvalid,
   output logic        active,            // a buffered write or a read in flight
+  input  logic        bist_rst_n,
   input  logic        bist_enable,
   input  logic        bist_hold,
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [9:0]  bist_addr,
-  input  logic [63:0] bist_din
+  input  logic        bist_data
 );
 
   // WRITE BUFFER
@@ -40,6 +41,7 @@ module bank_column (
   logic        column_enable;
   logic [9:0]  macro_addr;
   logic [63:0] macro_dout;
+  logic        pin_data;                 // BIST write data, registered beside the macro
 
   // A read wins over a buffered write unless busy announced a forced write for this cycle.
   assign access = !bist_hold && (head_valid || read);
@@ -74,7 +76,7 @@ module bank_column (
     .bist_wen (bist_wen),
     .bist_ren (bist_ren),
     .bist_addr(bist_addr),
-    .bist_din (bist_din)
+    .bist_din ({64{pin_data}})
   );
 
   // BUFFER UPDATE
@@ -118,9 +120,10 @@ module bank_column (
 
   // READ DATA
   // A_DOUT goes straight into rdata with no logic in between, because the macro's clock-to-output leaves under
-  // 2 ns of the cycle. rdata loads on every column clock and is meaningful only with rvalid.
-  always_ff @(posedge column_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // 2 ns of the cycle. rdata loads on every column clock and is meaningful only with rvalid. BIST reads return
+  // here too, so these registers take the BIST reset and keep working while a soft reset holds the pipeline.
+  always_ff @(posedge column_clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
       issue_delayed <= 1'b0;
       rvalid <= 1'b0;
       rdata <= '0;
@@ -128,6 +131,17 @@ module bank_column (
       issue_delayed <= issue;
       rvalid <= issue_delayed;
       rdata <= macro_dout;
+    end
+  end
+
+  // BIST DATA
+  // The data bit drives all 64 A_BIST_DIN pins, so it is registered here and fans out beside the macro. mbist sends
+  // it a cycle ahead of its access. The BIST strobes and address cross the die in time and are not registered.
+  always_ff @(posedge column_clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      pin_data <= 1'b0;
+    end else begin
+      pin_data <= bist_data;
     end
   end
 

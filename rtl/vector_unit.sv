@@ -22,13 +22,14 @@ module vector_unit
   output logic [7:0]                block_vx,
   output logic [4:0]                block_vy,
   output logic [CANDIDATES*4-1:0]   block_weights,
+  input  logic                      bist_rst_n,
   input  logic                      bist_enable,
   input  logic                      bist_hold,
   input  logic                      bist_men,
   input  logic                      bist_wen,
   input  logic                      bist_ren,
   input  logic [8:0]                bist_addr,
-  input  logic [15:0]               bist_din,
+  input  logic                      bist_data,
   output logic [15:0]               vec_rdata,
   output logic                      active
 );
@@ -138,6 +139,7 @@ module vector_unit
   logic [8:0]  store_addr;
   logic [12:0] store_din;
   logic [15:0] store_dout;
+  logic        pin_data;                 // BIST write data, registered beside the macro
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,12 +172,22 @@ module vector_unit
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_din  ({16{pin_data}})
   );
 
-  // Read data is registered at the macro pins with no logic in front
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // BIST write data is registered beside the macro, as in the bank columns
+  always_ff @(posedge gated_clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      pin_data <= 1'b0;
+    end else begin
+      pin_data <= bist_data;
+    end
+  end
+
+  // Read data is registered at the macro pins with no logic in front. BIST reads return here too, so the register
+  // takes the BIST reset.
+  always_ff @(posedge gated_clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
       vec_rdata <= '0;
     end else begin
       vec_rdata <= store_dout;
@@ -307,13 +319,16 @@ module vector_unit
 
   // ROW SLOT RULE
   // A vector write must never land in a row slot that the line in progress reads. Rows r - 1 to r + 1 stay in use
-  // between the lines of a field, until the walk of its last line ends.
+  // between the lines of a field, until the walk of its last line ends. A field that a video reset cut short never
+  // reaches its last line, so every field start clears the rule as well.
   logic       rows_in_use;
   logic [1:0] write_slot;
   logic       slot_in_use;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      rows_in_use <= 1'b0;
+    end else if (field_start) begin
       rows_in_use <= 1'b0;
     end else if (line_start && field_interp) begin
       rows_in_use <= 1'b1;

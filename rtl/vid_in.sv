@@ -39,10 +39,13 @@ module vid_in
   // All streams are decoded two bytes behind the input register, where vid_prev shows the whole preamble of a
   // timing code (FF 00 00) before its first byte is passed on. Every port register stays on the root clock and out
   // of the capture region, because vid_clk has no balanced tree and a gate ahead of some of them would skew the
-  // input port.
+  // input port. The port registers also take every byte, since synthesis turns a register enable into a gate. The
+  // hold enables of the unused streams act on the two stages behind them.
   logic [2:0][7:0] prev_delay;
-  logic [2:0][7:0] next_delay;
-  logic [2:0][7:0] vec_delay;
+  logic [7:0]      next_port;
+  logic [7:0]      vec_port;
+  logic [1:0][7:0] next_delay;
+  logic [1:0][7:0] vec_delay;
   logic [2:0][1:0] phase_delay;
   logic            hold_next;
   logic            hold_vec;
@@ -51,9 +54,13 @@ module vid_in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prev_delay <= '0;
+      next_port <= '0;
+      vec_port <= '0;
       phase_delay <= '0;
     end else begin
       prev_delay <= {prev_delay[1:0], vid_prev};
+      next_port <= vid_next;
+      vec_port <= vid_vec;
       phase_delay <= {phase_delay[1:0], vid_phase};
     end
   end
@@ -62,7 +69,7 @@ module vid_in
     if (!rst_n) begin
       next_delay <= '0;
     end else if (!hold_next) begin
-      next_delay <= {next_delay[1:0], vid_next};
+      next_delay <= {next_delay[0], next_port};
     end
   end
 
@@ -70,7 +77,7 @@ module vid_in
     if (!rst_n) begin
       vec_delay <= '0;
     end else if (!hold_vec) begin
-      vec_delay <= {vec_delay[1:0], vid_vec};
+      vec_delay <= {vec_delay[0], vec_port};
     end
   end
 
@@ -236,7 +243,7 @@ module vid_in
     end else if (capture & use_next & !word_push) begin
       for (int b = 0; b < 7; b++) begin
         if (position[2:0] == 3'(b)) begin
-          next_pack[b * 8 +: 8] <= next_delay[2];
+          next_pack[b * 8 +: 8] <= next_delay[1];
         end
       end
     end
@@ -258,7 +265,7 @@ module vid_in
     end else if (line_push) begin
       entry = {ENTRY_LINE, line, 8'd0, 64'd0, 64'd0};
     end else begin
-      entry = {ENTRY_WORD, line, position[10:3], current, prev_pack, next_delay[2], next_pack};
+      entry = {ENTRY_WORD, line, position[10:3], current, prev_pack, next_delay[1], next_pack};
     end
   end
 
@@ -266,23 +273,23 @@ module vid_in
     .WIDTH(IN_ENTRY_BITS),
     .DEPTH(IN_DEPTH)
   ) u_input_fifo (
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .wr_root_clk(clk),
-    .wr_clk     (capture_clk),
-    .wr_rst_n   (rst_n),
-    .wr_valid   (entry_push),
-    .wr_ready   (in_wr_ready),
-    .wr_data    (entry),
-    .wr_active  (in_wr_active),
-    .wr_free    (),
-    .rd_root_clk(core_root_clk),
-    .rd_clk     (core_clk),
-    .rd_rst_n   (core_rst_n),
-    .rd_valid   (in_valid),
-    .rd_ready   (in_ready),
-    .rd_data    (in_entry),
-    .rd_active  ()
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .wr_reset_clk(clk),
+    .wr_clk      (capture_clk),
+    .wr_rst_n    (rst_n),
+    .wr_valid    (entry_push),
+    .wr_ready    (in_wr_ready),
+    .wr_data     (entry),
+    .wr_active   (in_wr_active),
+    .wr_free     (),
+    .rd_root_clk (core_root_clk),
+    .rd_clk      (core_clk),
+    .rd_rst_n    (core_rst_n),
+    .rd_valid    (in_valid),
+    .rd_ready    (in_ready),
+    .rd_data     (in_entry),
+    .rd_active   ()
   );
 
   // VECTORS
@@ -333,13 +340,13 @@ module vid_in
     if (!rst_n) begin
       vector_high <= '0;
     end else if (vector_take & !position[0]) begin
-      vector_high <= vec_delay[2];
+      vector_high <= vec_delay[1];
     end
   end
 
   // Saturation to the vector ranges
   assign raw_vx = vector_high;
-  assign raw_vy = vec_delay[2];
+  assign raw_vy = vec_delay[1];
 
   always_comb begin
     if (raw_vx > 8'sd64) begin
@@ -363,35 +370,36 @@ module vid_in
     .WIDTH(VEC_ENTRY_BITS),
     .DEPTH(VEC_DEPTH)
   ) u_vector_fifo (
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .wr_root_clk(clk),
-    .wr_clk     (capture_clk),
-    .wr_rst_n   (rst_n),
-    .wr_valid   (vector_push),
-    .wr_ready   (vec_wr_ready),
-    .wr_data    ({vector_row, vector_block, vx, vy}),
-    .wr_active  (vec_wr_active),
-    .wr_free    (),
-    .rd_root_clk(core_root_clk),
-    .rd_clk     (core_clk),
-    .rd_rst_n   (core_rst_n),
-    .rd_valid   (vec_valid),
-    .rd_ready   (vec_ready),
-    .rd_data    (vec_entry),
-    .rd_active  ()
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .wr_reset_clk(clk),
+    .wr_clk      (capture_clk),
+    .wr_rst_n    (rst_n),
+    .wr_valid    (vector_push),
+    .wr_ready    (vec_wr_ready),
+    .wr_data     ({vector_row, vector_block, vx, vy}),
+    .wr_active   (vec_wr_active),
+    .wr_free     (),
+    .rd_root_clk (core_root_clk),
+    .rd_clk      (core_clk),
+    .rd_rst_n    (core_rst_n),
+    .rd_valid    (vec_valid),
+    .rd_ready    (vec_ready),
+    .rd_data     (vec_entry),
+    .rd_active   ()
   );
 
   // CAPTURE CLOCK
   // The capture registers and the write sides of both FIFOs sit behind a regional gate. Its clock runs through every
   // timing code, which updates the line count and pushes field and line entries, and through the active bytes of
-  // lines that carry words or vectors of a valid field. The request is registered and opens the gate a cycle later,
-  // so the first byte of a code gives the write side's synchronizers two edges before a push. The gate is open in
-  // reset, so that the registers behind it see clock edges while their reset is low.
+  // lines that carry words of a valid field or vectors of an interpolated one. The request is registered and opens
+  // the gate a cycle later, so the first byte of a code gives the write side's synchronizers two edges before a
+  // push. The gate is open in reset, so that the registers behind it see clock edges while their reset is low.
   logic capture_request;
   logic capture_enable;
 
-  assign capture_request = code_start | (code_byte != 2'd0) | field_valid & active & (line_shown | vector_line);
+  assign capture_request = code_start | (code_byte != 2'd0) |
+                           field_valid & active & (line_shown | vector_line & field_interp);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

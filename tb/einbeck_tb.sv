@@ -569,10 +569,14 @@ module einbeck_tb;
     end
   endtask
 
+  // After a video disruption the input needs a SAV with V = 1 before it sees a field start, so a release after the
+  // last blanking SAV ahead of a field skips that field as well.
   function automatic bit line_is_shown(input int field);
+    real skip_before;
     if (!field_enabled[field]) return 1'b0;
     for (int i = 0; i < disruptions; i++) begin
-      if (field_start[field] <= disruption_end[i] && disruption_start[i] <= $realtime) return 1'b0;
+      skip_before = disruption_video[i] ? field_start[field] - LINE_TIME : field_start[field];
+      if (skip_before <= disruption_end[i] && disruption_start[i] <= $realtime) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -1053,7 +1057,24 @@ module einbeck_tb;
     join_none
     expect_register(SCRATCH, 16'h5AC3, 16'hFFFF, "first access after VIDEO_RESET");
     expect_register(STATUS, 16'h0000, EVENTS, "after VIDEO_RESET");
+
+    // A reset in the input's vertical blanking while output line 7 of field 2 leaves. The core still holds that
+    // field's rows of vectors, and the release comes well before the last blanking SAV, so field 3 must be shown.
+    wait_field_line(2, lines + 1, 600);
+    disruption_begin(1'b1);
+    write_register(CONTROL, shadow[CONTROL] | VIDEO_RESET);
+    wait_field_line(2, lines + 3, 600);
+    write_register(CONTROL, shadow[CONTROL] & ~VIDEO_RESET);
+    fork
+      begin
+        #300.0;
+        disruption_end_now();
+      end
+    join_none
+    expect_register(STATUS, 16'h0000, EVENTS, "after VIDEO_RESET in vertical blanking");
     wait_stream_end();
+    if (field_shown_lines[3] != lines)
+      fail($sformatf("field 3 after a VIDEO_RESET in vertical blanking showed %0d of %0d lines", field_shown_lines[3], lines));
   endtask
 
   task automatic run_reset_spi();

@@ -1008,7 +1008,19 @@ module einbeck_tb;
     read_line_cycles(figure);
   endtask
 
+  // The capture region runs through every timing code and through the active bytes of lines that carry words, or
+  // vectors of an interpolated field. No pin shows that region, so the rule is applied to the stream being sent.
+  task automatic check_capture_closed(input string what);
+    bit vectors_used;
+    vectors_used = vector_line() && field_code[source_field][4];
+    if (!source_v || vectors_used || source_byte < ACTIVE_POSITION + 8 || source_byte > LINE_BYTES - 8)
+      fail($sformatf("scenario: the capture region is open %s (input line %0d of field %0d, byte %0d)", what, source_y,
+                     source_field, source_byte));
+  endtask
+
   task automatic run_reset_core();
+    int pulse_line;
+
     write_register(SCRATCH, 16'hC3A5);
     wait_field_line(0, 5, 600);
     disruption_begin(1'b0);
@@ -1029,13 +1041,17 @@ module einbeck_tb;
     write_register(WEIGHT_SHIFT, shadow[WEIGHT_SHIFT]);
     expect_register(STATUS, 16'h0000, EVENTS, "write after CORE_RESET");
 
-    // A pulse within one blanking line of the input, while output line 282 leaves. The capture region is closed in
-    // such a line, and the output must still drop the field at once rather than run the buffer empty.
+    // A pulse within one blanking line of the input, while output line L - 6 leaves. The capture region must be
+    // closed for the whole pulse, and the output must still drop the field at once rather than run the buffer empty.
     wait_field_line(1, lines + 4, 400);
+    pulse_line = source_line;
+    check_capture_closed("at the CORE_RESET pulse");
     disruption_begin(1'b0);
     write_register(CONTROL, shadow[CONTROL] | CORE_RESET);
     write_register(CONTROL, shadow[CONTROL] & ~CORE_RESET);
     disruption_end_now();
+    if (source_line != pulse_line) fail("scenario: the CORE_RESET pulse did not stay within one input line");
+    check_capture_closed("at the end of the CORE_RESET pulse");
     expect_register(STATUS, 16'h0000, EVENTS, "after a short CORE_RESET in vertical blanking");
     wait_stream_end();
   endtask

@@ -30,7 +30,7 @@ CASES = [
     ("conflict", 32, [CONFLICT] * 2, 4, False),
     ("pan", 32, [PAN_8, PAN_64], 4, False),
     ("edges", 16, [EXTREMES, ORIGINAL_PREV, EXTREMES, ORIGINAL_NEXT], 4, False),
-    ("reset_core", 288, [RANDOM, ORIGINAL_NEXT], 4, False),
+    ("reset_core", 16, [RANDOM, ORIGINAL_NEXT], 4, False),
     ("reset_video", 16, [RANDOM] * 4, 4, False),
     ("reset_spi", 16, [RANDOM] * 2, 4, False),
     ("bist", 16, [RANDOM] * 5, 4, False),

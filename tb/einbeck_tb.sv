@@ -17,6 +17,8 @@ module einbeck_tb;
   localparam int MAX_FIELDS = 16;
   localparam int MAX_LINES = 288;
   localparam int SHIFT_CYCLES = 4096;             // more than any scan chain holds
+  localparam int BIST_CYCLES = 87093;             // core cycles from the START write to the rise of bist_done
+  localparam int WRITE_CYCLES = 8;                // a write takes effect within 8 core cycles of its last bit
 
   // CLOCKS
   localparam real VIDEO_PERIOD = 18.518;
@@ -789,6 +791,10 @@ module einbeck_tb;
   // SPI HOST
 
   real spi_free_time = 0.0;
+  real last_bit_time = 0.0;                       // rising edge of bit 24 of the last transfer
+  real bist_done_rise = 0.0;
+
+  always @(posedge bist_done) bist_done_rise = $realtime;
 
   task automatic spi_transfer(input logic [7:0] command, input logic [15:0] data, input int bits, input bit early_rise,
                               output logic [15:0] result);
@@ -806,6 +812,7 @@ module einbeck_tb;
       #(SPI_PERIOD / 2);
       sampled = spi_miso;
       spi_sclk = 1'b1;
+      if (i == 23) last_bit_time = $realtime;
       if (i < 24 && sampled !== 1'b0) fail($sformatf("spi_miso is %b before rising edge %0d, in the command or turnaround bits", sampled, i + 1));
       if (i >= 24) result[39 - i] = sampled;
       #(SPI_PERIOD / 2);
@@ -1120,6 +1127,8 @@ module einbeck_tb;
 
   task automatic run_bist();
     real deadline;
+    real started;
+    int run_cycles;
     int resumed;
 
     // refused while video runs
@@ -1134,6 +1143,7 @@ module einbeck_tb;
     write_register(CONTROL, shadow[CONTROL] & ~ENABLE);
     wait_status_clear(FIELD_ACTIVE, 40 * LINE_TIME, "waiting for the end of field 0");
     write_register(BIST_CONTROL, 16'h0001);
+    started = last_bit_time;
     bist_active = 1'b1;
     expect_register(STATUS, BIST_RUNNING | PIPELINE_CLOCK | CONTROL_CLOCK, 16'hFFFF, "BIST started");
     deadline = $realtime + 3.0e6;
@@ -1142,7 +1152,14 @@ module einbeck_tb;
       #1000.0;
     end
     bist_active = 1'b0;
-    $display("%t BIST finished", $realtime);
+
+    // run length
+    run_cycles = int'((bist_done_rise - started) / core_period);
+    $display("%t BIST finished: %0.1f ns, %0d core cycles from the START write to bist_done", $realtime,
+             bist_done_rise - started, run_cycles);
+    if (run_cycles < BIST_CYCLES - WRITE_CYCLES || run_cycles > BIST_CYCLES + WRITE_CYCLES)
+      fail($sformatf("BIST took %0d core cycles, expected %0d within %0d", run_cycles, BIST_CYCLES, WRITE_CYCLES));
+
     // Once a field has started, every line entry runs the pipeline clock for a few cycles, so PIPELINE_CLOCK is not
     // compared between fields.
     expect_register(STATUS, BIST_DONE, ~PIPELINE_CLOCK, "BIST finished");

@@ -148,17 +148,20 @@ the final read of ``STATUS`` in line L + 12 (below). Positions below are given a
      - 4, interpolated with vectors at +-64 and +-8 and original in turn, L = 16
      - nothing beyond the common checks, which include the output timing across field types
    * - ``test=reset_core``
-     - interpolated, then original with the next field shown, L = 288
+     - interpolated, then original with the next field shown, L = 16
      - sets ``CORE_RESET`` in field 0, line 5. During the reset a write to ``FIELD_LINES`` must be dropped with
        ``WRITE_DROPPED`` and ``irq`` set, and ``STATUS`` can be cleared. ``CORE_RESET`` is cleared in line 7, and the
-       next transfers read ``SCRATCH`` and write ``WEIGHT_SHIFT``, which must not be dropped. In field 1, line 292,
-       byte 400, two writes set and clear ``CORE_RESET``, while output line 282 leaves, and ``STATUS`` must then read
-       no event. In that blanking line the capture region is closed. Field 0 is blanking, field 1 is shown up to
-       line 281, line 282 is not compared, and the rest of field 1 is blanking.
+       next transfers read ``SCRATCH`` and write ``WEIGHT_SHIFT``, which must not be dropped. In field 1, line 20,
+       byte 400, two writes set and clear ``CORE_RESET``, while output line 10 leaves, and ``STATUS`` must then read
+       no event. The pulse must stay within that input line, and the line must be one where the capture region is
+       closed (below). Field 0 is blanking, field 1 is shown up to line 9, line 10 is not compared, and the rest of
+       field 1 is blanking.
    * - ``test=reset_video``
-     - 3 interpolated, L = 16
+     - 4 interpolated, L = 16
      - sets ``VIDEO_RESET`` in field 1, line 5 and clears it in line 7, while the stream runs on, then reads ``SCRATCH``.
-       Field 1 is blanking, fields 0 and 2 are shown.
+       It sets ``VIDEO_RESET`` again in field 2, line 17, byte 600, in vertical blanking while output line 7 leaves,
+       and clears it in line 19. Field 1 is blanking, field 2 is shown up to line 6, line 7 is not compared, and the
+       rest of field 2 leaves as lines with V = 1. Fields 0 and 3 are shown, and field 3 must be shown whole.
    * - ``test=reset_spi``
      - 2 interpolated, L = 16
      - writes ``SCRATCH`` 80 ns after ``rst_n`` rises. In field 0, line 4 it aborts a write after 12 bits and a read
@@ -168,9 +171,11 @@ the final read of ``STATUS`` in line L + 12 (below). Positions below are given a
    * - ``test=bist``
      - 5 interpolated, L = 16
      - writes ``BIST_CONTROL.START`` in field 0, line 5, which must be refused. ``ENABLE`` is cleared in line 8, and
-       BIST starts once ``FIELD_ACTIVE`` reads 0. After ``bist_done`` rises, ``STATUS`` must read ``BIST_DONE`` alone and
-       ``BIST_RESULT`` 0. ``ENABLE`` is then set at least two lines before a field start. Fields that start with
-       ``ENABLE`` clear are blanking, and at least one field after BIST must be shown.
+       BIST starts once ``FIELD_ACTIVE`` reads 0. The run length, from the rising ``spi_sclk`` edge of the START
+       write's last bit to the rise of ``bist_done``, is printed in ns and core cycles and must lie within 8 cycles
+       (the write's latency) of ``BIST_CYCLES`` in the testbench. After ``bist_done`` rises, ``STATUS`` must read
+       ``BIST_DONE`` alone and ``BIST_RESULT`` 0. ``ENABLE`` is then set at least two lines before a field start.
+       Fields that start with ``ENABLE`` clear are blanking, and at least one field after BIST must be shown.
    * - ``test=clock_stop``
      - 4 interpolated, L = 16
      - stops ``vid_clk_i`` for 5 us in field 1, line 12, while output line 2 is leaving. ``VIDEO_LOST`` and ``irq`` must
@@ -193,7 +198,9 @@ Every run checks the following:
   as V = 1 and F = 0. The testbench sends the EAV and SAV of a line with the same V and F, as BT.656 does.
 - Every output line with V = 0 must match ``expected.hex`` when its field is shown and be blanking otherwise. A field
   is shown when ``ENABLE`` was set at its first SAV, no BIST ran then, and no reset or clock loss came between that
-  SAV and the line. A line that a reset cuts short is not compared.
+  SAV and the line. A video reset or clock loss that ends after the SAV of the last blanking line ahead of a field
+  blanks that field too, because the input needs a SAV with V = 1 before it sees a field start. A line that a reset
+  cuts short is not compared.
 - Horizontal blanking and lines with V = 1 must carry ``80 10`` repeated.
 - ``spi_miso`` must be 0 while ``spi_cs_n`` is high and during the command and turnaround bits.
 - After every read of ``STATUS``, ``irq`` and ``bist_done`` must agree with the value read.
@@ -211,6 +218,31 @@ Every run checks the following:
 A run fails at its tenth error, and its watchdog ends it 60 lines after the stream should have ended. The testbench
 drives the pins only, so the input FIFO and the vector store are checked by assertions in the RTL.
 
+Capture region at the short core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The short ``CORE_RESET`` of ``test=reset_core`` covers the design review's C-1 only if the capture region is closed
+while the reset lands, because a flag behind the capture gate would then keep its stale value. No pin shows that
+region, so the testbench applies the rule to the stream it sends: the region is closed in the active bytes of a line
+with V = 1 unless that line carries vectors of an interpolated field. The run fails when the pulse starts or ends
+outside such a line. The pulse falls in line 20 of an original field, which carries no words and no vectors that are
+used.
+
+The current RTL still opens the region in the active bytes of lines 2 to 289 of every valid field (the design
+review, RV-6), and closes it in this line only once the reset has cleared ``field_valid``. The run passes there, but
+it does not cover C-1. We checked both sides on copies of the RTL, with a probe of the capture enable that the bench
+check would reject in the testbench itself. The enable was high in 55 of the 110 video cycles of the pulse on the
+current RTL and in none with the request limited to interpolated fields. With ``field_valid`` moved behind the
+capture gate, the run passed on the current RTL and failed on the limited one with ``UNDERFLOW`` set.
+
+BIST failures
+~~~~~~~~~~~~~
+
+``BIST_FAIL`` and ``BIST_RESULT`` are only seen at 0. No pin can make a macro fail, and a ``force`` on a macro's
+read data reaches inside the design, which the bench check rejects. The bits of ``BIST_RESULT`` that name each macro
+(P0 to P3, N0 to N3, then the vector store) are therefore not tested, and neither is the alignment of the compare
+with the read data.
+
 Scan shift
 ----------
 
@@ -225,11 +257,19 @@ chains themselves with random data.
 Results
 -------
 
-All twelve runs pass (``signoff run signoff/einbeck.toml --only lock,design,bench``). The runs took 71 to 82 s
-together in the bench checks of commits f66d8fc and e543948 on a shared machine, over the 40 s that the check asks
-for. ``test=reset_core`` is the longest at about 27 s, because it needs 288 lines to reach a blanking line with the
-capture region closed. ``LINE_CYCLES``
-reads as follows against the goal of 2880:
+Eleven of the twelve runs pass on the current RTL (``signoff run signoff/einbeck.toml --only lock,design,bench``).
+``test=reset_video`` stops at the vector unit's ``row_slot_free`` assertion at the first vector write of field 3,
+input line 2, which is the open finding RV-12 of the design review:
+
+.. code-block:: text
+
+   [3141376000] %Error: vector_unit.sv:330: Assertion failed in einbeck_tb.dut.u_core.u_vector_unit.row_slot_free: 'assert' failed.
+
+The mutant check simulates without assertions, and there every run passes, ``test=reset_video`` included. The runs
+took 26.7 s of simulation together, with ``test=reset_video`` stopped at the assertion, against 39.9 s with the
+288-line ``test=reset_core`` before. ``test=bist`` is now the longest at about 4 s. Its BIST run lasts 870,933 ns,
+or 87,093 core cycles from the START write to the rise of ``bist_done``, which is the value of ``BIST_CYCLES``.
+``LINE_CYCLES`` reads as follows against the goal of 2880:
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +336,8 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Coverage is part of the sign-off step in ``scripts/ci_test.sh``, so CI fails when lines or branches drop below 90%.
+The coverage check needs every run to pass, so it has not run since ``test=reset_video`` gained its second phase,
+and the line and branch figures below are from before. The mutant figures were read again with the current runs.
 
 .. list-table::
    :header-rows: 1

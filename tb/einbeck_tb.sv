@@ -1125,12 +1125,46 @@ module einbeck_tb;
     wait_stream_end();
   endtask
 
-  task automatic run_bist();
+  // One BIST run, from the START write to the rise of bist_done. Whatever else holds the core, the run must last
+  // BIST_CYCLES and end with BIST_DONE and no failing macro. held gives the STATUS events that stand during the run.
+  // The caller then clears every event, which these reads have already compared, so that a failed run does not carry
+  // BIST_FAIL into the next one.
+  task automatic run_one_bist(input logic [15:0] held, input string what);
     real deadline;
     real started;
     int run_cycles;
-    int resumed;
 
+    write_register(BIST_CONTROL, 16'h0001);
+    started = last_bit_time;
+    bist_active = 1'b1;
+    expect_register(STATUS, held | BIST_RUNNING | PIPELINE_CLOCK | CONTROL_CLOCK, 16'hFFFF, {"BIST started ", what});
+    deadline = $realtime + 3.0e6;
+    while (bist_done !== 1'b1) begin
+      if ($realtime > deadline) fail_now({"bist_done did not rise within 3 ms ", what});
+      #1000.0;
+    end
+    bist_active = 1'b0;
+
+    // run length
+    run_cycles = int'((bist_done_rise - started) / core_period);
+    $display("%t BIST finished %s: %0.1f ns, %0d core cycles from the START write to bist_done", $realtime, what,
+             bist_done_rise - started, run_cycles);
+    if (run_cycles < BIST_CYCLES - WRITE_CYCLES || run_cycles > BIST_CYCLES + WRITE_CYCLES)
+      fail($sformatf("BIST %s took %0d core cycles, expected %0d within %0d", what, run_cycles, BIST_CYCLES, WRITE_CYCLES));
+
+    // Once a field has started, every line entry runs the pipeline clock for a few cycles, so PIPELINE_CLOCK is not
+    // compared between fields.
+    expect_register(STATUS, held | BIST_DONE, ~PIPELINE_CLOCK, {"BIST finished ", what});
+    expect_register(BIST_RESULT, 16'h0000, 16'hFFFF, {"BIST finished ", what});
+  endtask
+
+  task automatic check_shown_after_bist(input int field, input string what);
+    if (field >= fields || field_shown_lines[field] != lines)
+      fail($sformatf("field %0d after BIST %s showed %0d of %0d lines", field, what,
+                     field < fields ? field_shown_lines[field] : 0, lines));
+  endtask
+
+  task automatic run_bist();
     // refused while video runs
     wait_field_line(0, 5, 600);
     write_register(BIST_CONTROL, 16'h0001);
@@ -1142,37 +1176,50 @@ module einbeck_tb;
     wait_field_line(0, 8, 600);
     write_register(CONTROL, shadow[CONTROL] & ~ENABLE);
     wait_status_clear(FIELD_ACTIVE, 40 * LINE_TIME, "waiting for the end of field 0");
-    write_register(BIST_CONTROL, 16'h0001);
-    started = last_bit_time;
-    bist_active = 1'b1;
-    expect_register(STATUS, BIST_RUNNING | PIPELINE_CLOCK | CONTROL_CLOCK, 16'hFFFF, "BIST started");
-    deadline = $realtime + 3.0e6;
-    while (bist_done !== 1'b1) begin
-      if ($realtime > deadline) fail_now("bist_done did not rise within 3 ms");
-      #1000.0;
-    end
-    bist_active = 1'b0;
-
-    // run length
-    run_cycles = int'((bist_done_rise - started) / core_period);
-    $display("%t BIST finished: %0.1f ns, %0d core cycles from the START write to bist_done", $realtime,
-             bist_done_rise - started, run_cycles);
-    if (run_cycles < BIST_CYCLES - WRITE_CYCLES || run_cycles > BIST_CYCLES + WRITE_CYCLES)
-      fail($sformatf("BIST took %0d core cycles, expected %0d within %0d", run_cycles, BIST_CYCLES, WRITE_CYCLES));
-
-    // Once a field has started, every line entry runs the pipeline clock for a few cycles, so PIPELINE_CLOCK is not
-    // compared between fields.
-    expect_register(STATUS, BIST_DONE, ~PIPELINE_CLOCK, "BIST finished");
-    expect_register(BIST_RESULT, 16'h0000, 16'hFFFF, "BIST finished");
-    write_register(STATUS, BIST_DONE);
+    run_one_bist(16'h0000, "with ENABLE clear");
+    write_register(STATUS, EVENTS);
     expect_register(STATUS, 16'h0000, ~PIPELINE_CLOCK, "BIST_DONE cleared");
 
-    // video resumes at the next field
+    // video resumes at field 2
     wait_clear_of_field_start();
     write_register(CONTROL, shadow[CONTROL] | ENABLE);
-    resumed = fields_started;
+
+    // video clock stopped
+    // The clock stops in input line L + 10, after the last output line of field 2 and ahead of the last blanking SAV
+    // before field 3, so the input sees field 3 start and the field must be shown.
+    wait_field_line(2, 8, 600);
+    write_register(CONTROL, shadow[CONTROL] & ~ENABLE);
+    wait_status_clear(FIELD_ACTIVE, 40 * LINE_TIME, "waiting for the end of field 2");
+    wait_field_line(2, lines + LATENCY_LINES, 600);
+    disruption_begin(1'b1);
+    video_clock_run = 1'b0;
+    #2000.0;
+    expect_register(STATUS, VIDEO_LOST, EVENTS, "video clock stopped before BIST");
+    run_one_bist(VIDEO_LOST, "with the video clock stopped");
+    video_clock_run = 1'b1;
+    repeat (32) @(negedge vid_clk_i);
+    disruption_end_now();
+    write_register(STATUS, EVENTS);
+    expect_register(STATUS, 16'h0000, ~PIPELINE_CLOCK, "BIST_DONE and VIDEO_LOST cleared");
+    write_register(CONTROL, shadow[CONTROL] | ENABLE);
+
+    // CORE_RESET held
+    // BIST ends in input line L + 9 of field 4, which leaves time to enable field 5 before its first SAV.
+    wait_field_line(3, 8, 600);
+    write_register(CONTROL, shadow[CONTROL] & ~ENABLE);
+    wait_status_clear(FIELD_ACTIVE, 40 * LINE_TIME, "waiting for the end of field 3");
+    disruption_begin(1'b0);
+    write_register(CONTROL, shadow[CONTROL] | CORE_RESET);
+    run_one_bist(16'h0000, "with CORE_RESET held");
+    write_register(STATUS, EVENTS);
+    write_register(CONTROL, (shadow[CONTROL] & ~CORE_RESET) | ENABLE);
+    disruption_end_now();
+    expect_register(STATUS, 16'h0000, ~PIPELINE_CLOCK, "BIST_DONE cleared after CORE_RESET");
+
     wait_stream_end();
-    if (resumed >= fields || !field_enabled[resumed]) fail("no field started after BIST with ENABLE set");
+    check_shown_after_bist(2, "with ENABLE clear");
+    check_shown_after_bist(3, "with the video clock stopped");
+    check_shown_after_bist(5, "with CORE_RESET held");
   endtask
 
   task automatic run_clock_stop();

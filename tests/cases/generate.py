@@ -33,7 +33,7 @@ CASES = [
     ("reset_core", 16, [RANDOM, ORIGINAL_NEXT], 4, False),
     ("reset_video", 16, [RANDOM] * 4, 4, False),
     ("reset_spi", 16, [RANDOM] * 2, 4, False),
-    ("bist", 16, [RANDOM] * 5, 4, False),
+    ("bist", 16, [RANDOM] * 6, 4, False),
     ("clock_stop", 16, [RANDOM] * 4, 4, False),
     ("stalls", 32, [STALL], 4, False),
 ]

@@ -169,13 +169,11 @@ the final read of ``STATUS`` in line L + 12 (below). Positions below are given a
        of ``spi_sclk``. Each write must take effect exactly once, and no other register may change. Both fields are
        shown.
    * - ``test=bist``
-     - 5 interpolated, L = 16
-     - writes ``BIST_CONTROL.START`` in field 0, line 5, which must be refused. ``ENABLE`` is cleared in line 8, and
-       BIST starts once ``FIELD_ACTIVE`` reads 0. The run length, from the rising ``spi_sclk`` edge of the START
-       write's last bit to the rise of ``bist_done``, is printed in ns and core cycles and must lie within 8 cycles
-       (the write's latency) of ``BIST_CYCLES`` in the testbench. After ``bist_done`` rises, ``STATUS`` must read
-       ``BIST_DONE`` alone and ``BIST_RESULT`` 0. ``ENABLE`` is then set at least two lines before a field start.
-       Fields that start with ``ENABLE`` clear are blanking, and at least one field after BIST must be shown.
+     - 6 interpolated, L = 16
+     - writes ``BIST_CONTROL.START`` in field 0, line 5, which must be refused. It then makes three BIST runs (below),
+       the first with ``ENABLE`` clear, the second with ``vid_clk_i`` stopped and the third with ``CORE_RESET`` held.
+       Fields 1 and 4 start during a run and are blanking. Fields 2, 3 and 5, the first after each run, must be shown
+       whole.
    * - ``test=clock_stop``
      - 4 interpolated, L = 16
      - stops ``vid_clk_i`` for 5 us in field 1, line 12, while output line 2 is leaving. ``VIDEO_LOST`` and ``irq`` must
@@ -235,13 +233,56 @@ check would reject in the testbench itself. The enable was high in 55 of the 110
 current RTL and in none with the request limited to interpolated fields. With ``field_valid`` moved behind the
 capture gate, the run passed on the current RTL and failed on the limited one with ``UNDERFLOW`` set.
 
+BIST runs
+~~~~~~~~~
+
+Memory BIST is reset by ``rst_n`` alone, and the specification says that it also runs while the video clock is
+stopped or a soft reset is held. Both conditions hold the core pipeline in reset, so ``test=bist`` runs BIST once in
+each of them as well as in plain operation. Each run starts once ``ENABLE`` has been cleared in line 8 of a field and
+``FIELD_ACTIVE`` reads 0, so the request is never one that must be refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - condition at the ``START`` write
+     - after the run
+   * - 1, end of field 0
+     - ``ENABLE`` clear
+     - ``ENABLE`` is set at least two lines before field 2 starts
+   * - 2, field 2, line L + 10, byte 600
+     - ``vid_clk_i`` stopped 2 us before, and ``VIDEO_LOST`` read as set
+     - the clock restarts, and ``ENABLE`` is set in the same line, ahead of the last blanking SAV before field 3
+   * - 3, end of field 3
+     - ``CORE_RESET`` set after the field has ended
+     - one ``CONTROL`` write clears ``CORE_RESET`` and sets ``ENABLE`` in field 4, line L + 9
+
+Right after the ``START`` write ``STATUS`` must read ``BIST_RUNNING``, ``PIPELINE_CLOCK`` and ``CONTROL_CLOCK``, with
+``VIDEO_LOST`` in the second run. The run length, from the rising ``spi_sclk`` edge of the write's last bit to the
+rise of ``bist_done``, is printed in ns and core cycles and must lie within 8 cycles (the write's latency) of
+``BIST_CYCLES`` in the testbench. After ``bist_done`` rises, ``STATUS`` must read ``BIST_DONE`` alone (with
+``VIDEO_LOST`` in the second run), so ``BIST_FAIL`` must be clear, and ``BIST_RESULT`` must read 0. Every event is then
+cleared and ``STATUS`` must read 0, so a failed run leaves nothing behind for the next one.
+
+The interface note takes a ``BIST_CONTROL`` write while ``CORE_RESET`` is 1, and refuses a request only while
+``ENABLE`` is 1 or a field is active. The third run therefore sets ``CORE_RESET`` only after the field has ended.
+Neither document says whether a field that ``CORE_RESET`` cut short still counts as active while the reset is held,
+so no run requests BIST in that state.
+
 BIST failures
 ~~~~~~~~~~~~~
 
-``BIST_FAIL`` and ``BIST_RESULT`` are only seen at 0. No pin can make a macro fail, and a ``force`` on a macro's
-read data reaches inside the design, which the bench check rejects. The bits of ``BIST_RESULT`` that name each macro
-(P0 to P3, N0 to N3, then the vector store) are therefore not tested, and neither is the alignment of the compare
-with the read data.
+A design that passes shows ``BIST_FAIL`` and ``BIST_RESULT`` only at 0. No pin can make a macro fail, and a ``force``
+on a macro's read data reaches inside the design, which the bench check rejects. The bits of ``BIST_RESULT`` that name
+each macro (P0 to P3, N0 to N3, then the vector store) are therefore not tested, and neither is the alignment of the
+compare with the read data.
+
+A read strobe held high during BIST writes is not seen either. The kit's macro model writes the array in the same way
+whether or not ``A_BIST_REN`` is high, and only copies the written word to ``A_DOUT``. The compare takes the word
+that the read-data register at the pins captures at the edge after a read, and a write in that cycle changes
+``A_DOUT`` only at that same edge, so the copy is never compared. The strobe then costs read power alone. We
+checked this on a copy of the functional ECO's RTL at commit 9c4151e with the vector store's ``A_BIST_REN`` tied
+high, where every run passed.
 
 Scan shift
 ----------
@@ -257,7 +298,7 @@ chains themselves with random data.
 Results
 -------
 
-Eleven of the twelve runs pass on the current RTL (``signoff run signoff/einbeck.toml --only lock,design,bench``).
+Ten of the twelve runs pass on the current RTL (``signoff run signoff/einbeck.toml --only lock,design,bench``).
 ``test=reset_video`` stops at the vector unit's ``row_slot_free`` assertion at the first vector write of field 3,
 input line 2, which is the open finding RV-12 of the design review:
 
@@ -265,11 +306,29 @@ input line 2, which is the open finding RV-12 of the design review:
 
    [3141376000] %Error: vector_unit.sv:330: Assertion failed in einbeck_tb.dut.u_core.u_vector_unit.row_slot_free: 'assert' failed.
 
-The mutant check simulates without assertions, and there every run passes, ``test=reset_video`` included. The runs
-took 26.7 s of simulation together, with ``test=reset_video`` stopped at the assertion, against 39.9 s with the
-288-line ``test=reset_core`` before. ``test=bist`` is now the longest at about 4 s. Its BIST run lasts 870,933 ns,
-or 87,093 core cycles from the START write to the rise of ``bist_done``, which is the value of ``BIST_CYCLES``.
-``LINE_CYCLES`` reads as follows against the goal of 2880:
+``test=bist`` passes its first BIST run and fails the other two, where every macro is reported failed:
+
+.. code-block:: text
+
+   3897068236 ERROR: BIST finished with the video clock stopped: register 02 reads 0038, expected 0028 (mask fbff)
+   3898771936 ERROR: BIST finished with the video clock stopped: register 07 reads 01ff, expected 0000 (mask ffff)
+   5659580258 ERROR: BIST finished with CORE_RESET held: register 02 reads 0018, expected 0008 (mask fbff)
+   5661283958 ERROR: BIST finished with CORE_RESET held: register 07 reads 01ff, expected 0000 (mask ffff)
+   BENCH FAIL: 4 errors in test bist
+
+The read-data registers at the macro pins are reset by the core pipeline's reset, which both the video clock watchdog
+and ``CORE_RESET`` assert, so no BIST read returns its word. The runs themselves keep their length, and the fields after
+them are shown. On a copy with the functional ECO's RTL at commit 3941460, where those registers take the reset of
+memory BIST, all twelve runs pass. With those registers of the copy put back on the pipeline reset, the same four
+errors return.
+
+The mutant check simulates without assertions, and there ``test=reset_video`` passes, but ``test=bist`` fails on the
+current RTL, so the mutant and coverage checks cannot run on it (below). The runs took 28.8 s of simulation together
+on the current RTL, with ``test=reset_video`` stopped at the assertion, and 28.9 s on the copy, where all pass. Both
+figures move by about 2 s with the load on the machine. ``test=bist`` is the longest run, with 6.7 ms simulated
+against 4.9 ms with one BIST run. Each BIST run lasts 870,932 to 870,940 ns, or 87,093 to 87,094 core cycles from the
+START write to the rise of ``bist_done``, where ``BIST_CYCLES`` is 87,093. ``LINE_CYCLES`` reads as follows against
+the goal of 2880:
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +395,11 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Coverage is part of the sign-off step in ``scripts/ci_test.sh``, so CI fails when lines or branches drop below 90%.
-The coverage check needs every run to pass, so it has not run since ``test=reset_video`` gained its second phase,
-and the line and branch figures below are from before. The mutant figures were read again with the current runs.
+The coverage check needs every run to pass, so it has not run on the current RTL since ``test=reset_video`` gained its
+second phase. The mutant check needs every run to pass without assertions, so it fails on the current RTL since
+``test=bist`` gained its second and third BIST runs. The figures below were read on the copy with the functional
+ECO's RTL at commit 3941460 and the current runs, where the draw gave the same four survivors as on the current RTL
+before.
 
 .. list-table::
    :header-rows: 1
@@ -346,14 +408,14 @@ and the line and branch figures below are from before. The mutant figures were r
      - value
      - command
    * - lines
-     - 99.7% (1024 of 1027)
-     - ``signoff run signoff/einbeck.toml --only lock,design,bench,coverage -j 3``
+     - 99.7% (1064 of 1067)
+     - ``signoff run signoff/einbeck.toml --only design,bench,coverage,mutants -j 3`` in the copy
    * - branches
-     - 99.2% (468 of 472)
+     - 99.2% (484 of 488)
      - the same run
    * - mutants, all modules
      - 28 of 30 caught, 3 more proved equivalent
-     - ``signoff run signoff/einbeck.toml --only lock,design,bench,mutants -j 3``
+     - the same run
    * - mutants, control logic
      - 18 of 20 caught
      - the same run

@@ -284,9 +284,10 @@ release's timing report and one from a simulation of BIST. They have not had a r
    * - E-1
      - ``mbist`` drives all nine macros from the east end of the band in one cycle. Its data bit, one register driving
        the 528 ``A_BIST_DIN`` pins, was the worst setup path of the release, and the fourth ECO round had to repair it
-       in run signoff-gates. In the released database's sign-off timing (run signoff-empty), the worst setup slack at
-       the slow corner in ``func`` and ``bist`` was +0.257 ns at ``A_BIST_DIN``, +4.15 ns at ``A_BIST_ADDR``,
-       +4.16 ns at ``A_BIST_MEN``, +4.81 ns at ``A_BIST_WEN`` and +5.13 ns at ``A_BIST_REN``.
+       in run signoff-gates. Sign-off's worst setup slack in run signoff-empty was +0.253 ns at ``A_BIST_DIN``. Timed the
+       same way on that database after the sixth ECO round, the slow corner in ``func`` and ``bist`` gave +0.257 ns
+       at ``A_BIST_DIN``, +4.15 ns at ``A_BIST_ADDR``, +4.16 ns at ``A_BIST_MEN``, +4.81 ns at ``A_BIST_WEN`` and
+       +5.13 ns at ``A_BIST_REN``.
      - should fix
      - Only the data bit is registered, in each bank column and in the vector unit beside their macro, and ``mbist``
        sends it a cycle ahead of its access. The address and strobes stay direct because their paths have over 4 ns to
@@ -304,4 +305,5 @@ release's timing report and one from a simulation of BIST. They have not had a r
      - The read-data registers of the bank columns and the vector store, like the BIST data registers, are reset by
        ``rst_n`` alone. A simulation outside the testbench then gives ``BIST_RESULT`` 0 in both cases, and 0x1FF
        with the read-data registers back on the pipeline reset.
-     - not covered by a testbench run yet
+     - ``test=bist``, whose second and third BIST runs stop the video clock and hold ``CORE_RESET``; on the RTL
+       before the fix both read ``BIST_RESULT`` 01ff

@@ -270,7 +270,7 @@ Functional ECO
 --------------
 
 Two more cases came up during the functional ECO that closed RV-2, RV-6, RV-7, RV-8 and RV-12, one from the
-release's timing report and one from a simulation of BIST. They have not had a reading of their own.
+release's timing report and one from a simulation of BIST. The reading of the ECO below covered both.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +307,41 @@ release's timing report and one from a simulation of BIST. They have not had a r
        with the read-data registers back on the pipeline reset.
      - ``test=bist``, whose second and third BIST runs stop the video clock and hold ``CORE_RESET``; on the RTL
        before the fix both read ``BIST_RESULT`` 01ff
+
+Reading of the functional ECO
+-----------------------------
+
+A reading of the merged ECO covered the changed RTL, the BIST stage and the interface note, and worked through resets,
+BIST around changes of ``A_BIST_EN``, the capture request, the port registers and the output buffer's write-side
+reset, but it ran no synthesis, timing or gate-level simulation and did not check the scan chain heads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - The verification note still described the RTL before the ECO as the current one: ten of twelve runs passing,
+       ``test=reset_core`` not covering C-1, and no mutant or coverage check possible, while its coverage table was
+       read on the ECO's RTL.
+     - low
+     - The note gives the merged RTL's results (all twelve runs pass, ``test=reset_core`` covers C-1, coverage and
+       mutant figures) and keeps the earlier ones as those of the RTL before the ECO.
+     - the verification note
+   * - F-2
+     - With ``ENABLE`` cleared, a ``VIDEO_RESET`` that cuts a field and stays set keeps ``FIELD_ACTIVE`` and
+       ``PIPELINE_CLOCK`` at 1 for as long as it is held, because ``line_store`` ends a field only at its last line or
+       at the next field entry. A BIST ``START`` is then refused (``STATUS`` ``0504``), although the specification
+       says that BIST also runs while a soft reset is held. The integration note's BIST procedure waits for
+       ``FIELD_ACTIVE`` 0 forever, and the pipeline clock keeps running (idle power, not measured).
+     - low
+     - Open, because the RTL is frozen for this release. The interface and integration notes ask for a
+       ``CORE_RESET`` pulse before ``START`` in this state. After the pulse ``STATUS`` read ``0000``, ``START`` gave
+       ``0e00`` and the run ended at ``0008`` with no ``BIST_FAIL``, still under ``VIDEO_RESET``. Proposed fix: end
+       ``field_active`` when the input FIFO's read side is reset, or require the pulse.
+     - not covered by a testbench run. Found by a probe outside the testbench, which read ``STATUS`` ``0500`` at
+       589.8 us and 1356.7 us, and ``0504`` after ``START`` at 1359.5 us.

@@ -266,7 +266,9 @@ banks one at a time. It needs ``clk_core`` only, so it also runs while ``vid_clk
 video processing is stopped:
 
 #. Write ``CONTROL`` with ``ENABLE`` 0.
-#. Read ``STATUS`` until ``FIELD_ACTIVE`` (bit 8) is 0.
+#. Read ``STATUS`` until ``FIELD_ACTIVE`` (bit 8) is 0. If ``VIDEO_RESET`` cut a field and is still held, that field
+   stays active for as long as the reset is held, so set and clear ``CORE_RESET`` first, keeping ``VIDEO_RESET`` at
+   1. Without that pulse the request is refused.
 #. Write 0x0001 to ``BIST_CONTROL`` (0x06). ``STATUS.BIST_RUNNING`` (bit 9) reads 1 while the test runs.
 #. Wait for ``bist_done`` to rise, or for ``STATUS.BIST_DONE`` (bit 3).
 #. Read ``STATUS`` and ``BIST_RESULT`` (0x07), then clear ``BIST_DONE`` and ``BIST_FAIL`` by writing 1 to them.

@@ -314,6 +314,11 @@ were measured by a probe in a simulation of the testbench run ``test=bist``, whe
 ``CORE_RESET`` and ``VIDEO_RESET`` hold the core or video domain in reset while they are 1. ``irq`` is high while
 ``IRQ_ENABLE`` is 1 and any bit 0 to 5 of ``STATUS`` is set. ``bist_done`` follows ``STATUS.BIST_DONE``.
 
+A field that ``VIDEO_RESET`` cuts short stays active, with ``FIELD_ACTIVE`` and ``PIPELINE_CLOCK`` at 1, for as long
+as the reset is held, because the core ends a field only at its last line or at the next field start. A BIST request
+in that state is refused. A ``CORE_RESET`` pulse ends the field, and a request after it runs while ``VIDEO_RESET``
+is still held.
+
 ``PIPELINE_CLOCK`` and ``CONTROL_CLOCK`` show whether the core's two regional clocks run (see the specification,
 section Clock gating). ``PIPELINE_CLOCK`` reads 1 whenever ``FIELD_ACTIVE`` or ``BIST_RUNNING`` reads 1, and 0 while
 no field has started since ``rst_n`` and no BIST runs. Once a field has started, the input sends a line entry at every
@@ -370,6 +375,8 @@ Concurrent requests
        ``STATUS.WRITE_DROPPED``
    * - a BIST request while ``ENABLE`` is 1 or a field is active
      - refused, ``STATUS.BIST_REFUSED`` is set and nothing else changes
+   * - a BIST request while ``VIDEO_RESET`` is held after it cut a field
+     - refused as above, because the cut field stays active until a ``CORE_RESET`` pulse
    * - a field start while BIST runs
      - the field is not processed; its output lines are blanking
    * - input FIFO full

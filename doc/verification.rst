@@ -226,12 +226,12 @@ with V = 1 unless that line carries vectors of an interpolated field. The run fa
 outside such a line. The pulse falls in line 20 of an original field, which carries no words and no vectors that are
 used.
 
-The current RTL still opens the region in the active bytes of lines 2 to 289 of every valid field (the design
-review, RV-6), and closes it in this line only once the reset has cleared ``field_valid``. The run passes there, but
-it does not cover C-1. We checked both sides on copies of the RTL, with a probe of the capture enable that the bench
-check would reject in the testbench itself. The enable was high in 55 of the 110 video cycles of the pulse on the
-current RTL and in none with the request limited to interpolated fields. With ``field_valid`` moved behind the
-capture gate, the run passed on the current RTL and failed on the limited one with ``UNDERFLOW`` set.
+The RTL takes the capture request on vector lines of interpolated fields only (the design review, RV-6), so the
+region stays closed for the whole pulse and the run covers C-1. We checked this with a probe outside the testbench,
+because the bench check rejects any reference inside the design. With ``field_valid`` put back behind the capture
+gate (the C-1 fault), the run failed with ``UNDERFLOW`` set. On the RTL before the functional ECO the request opened
+the region in the active bytes of lines 2 to 289 of every valid field, and the enable was high in 55 of the 110 video
+cycles of the pulse. The same fault passed there, because the open region let the reset clear ``field_valid``.
 
 BIST runs
 ~~~~~~~~~
@@ -267,7 +267,9 @@ cleared and ``STATUS`` must read 0, so a failed run leaves nothing behind for th
 The interface note takes a ``BIST_CONTROL`` write while ``CORE_RESET`` is 1, and refuses a request only while
 ``ENABLE`` is 1 or a field is active. The third run therefore sets ``CORE_RESET`` only after the field has ended.
 Neither document says whether a field that ``CORE_RESET`` cut short still counts as active while the reset is held,
-so no run requests BIST in that state.
+so no run requests BIST in that state. A field that ``VIDEO_RESET`` cut short stays active while that reset is held,
+so a request is then refused (the design review, F-2). The interface note asks for a ``CORE_RESET`` pulse ahead of
+the request in that case, and no run covers it.
 
 BIST failures
 ~~~~~~~~~~~~~
@@ -298,15 +300,24 @@ chains themselves with random data.
 Results
 -------
 
-Ten of the twelve runs pass on the current RTL (``signoff run signoff/einbeck.toml --only lock,design,bench``).
-``test=reset_video`` stops at the vector unit's ``row_slot_free`` assertion at the first vector write of field 3,
-input line 2, which is the open finding RV-12 of the design review:
+All twelve runs pass on the RTL with the functional ECO. ``signoff run signoff/einbeck.toml --only design,bench``
+reports:
+
+.. code-block:: text
+
+   PASS bench 17 of 17 items passed, 38 s
+
+The twelve runs took those 38 s on a loaded machine, which leaves 2 s of the bench check's allowance of 40 s.
+
+On the RTL before the ECO ten of the twelve runs pass. ``test=reset_video`` stops at the vector unit's
+``row_slot_free`` assertion at the first vector write of field 3, input line 2 (the design review, RV-12):
 
 .. code-block:: text
 
    [3141376000] %Error: vector_unit.sv:330: Assertion failed in einbeck_tb.dut.u_core.u_vector_unit.row_slot_free: 'assert' failed.
 
-``test=bist`` passes its first BIST run and fails the other two, where every macro is reported failed:
+``test=bist`` passes its first BIST run there and fails the runs with the video clock stopped and with
+``CORE_RESET`` held, where every macro is reported failed (``BIST_RESULT`` 01ff):
 
 .. code-block:: text
 
@@ -316,19 +327,14 @@ input line 2, which is the open finding RV-12 of the design review:
    5661283958 ERROR: BIST finished with CORE_RESET held: register 07 reads 01ff, expected 0000 (mask ffff)
    BENCH FAIL: 4 errors in test bist
 
-The read-data registers at the macro pins are reset by the core pipeline's reset, which both the video clock watchdog
-and ``CORE_RESET`` assert, so no BIST read returns its word. The runs themselves keep their length, and the fields after
-them are shown. On a copy with the functional ECO's RTL at commit 3941460, where those registers take the reset of
-memory BIST, all twelve runs pass. With those registers of the copy put back on the pipeline reset, the same four
-errors return.
+The read-data registers at the macro pins were reset there by the core pipeline's reset, which both the video clock
+watchdog and ``CORE_RESET`` assert, so no BIST read returned its word (the design review, E-2). The ECO resets them
+with ``rst_n`` alone. The mutant check simulates without assertions, so ``test=reset_video`` passed in it, but
+``test=bist`` failed, and the mutant and coverage checks could not run on the RTL before the ECO.
 
-The mutant check simulates without assertions, and there ``test=reset_video`` passes, but ``test=bist`` fails on the
-current RTL, so the mutant and coverage checks cannot run on it (below). The runs took 28.8 s of simulation together
-on the current RTL, with ``test=reset_video`` stopped at the assertion, and 28.9 s on the copy, where all pass. Both
-figures move by about 2 s with the load on the machine. ``test=bist`` is the longest run, with 6.7 ms simulated
-against 4.9 ms with one BIST run. Each BIST run lasts 870,932 to 870,940 ns, or 87,093 to 87,094 core cycles from the
-START write to the rise of ``bist_done``, where ``BIST_CYCLES`` is 87,093. ``LINE_CYCLES`` reads as follows against
-the goal of 2880:
+``test=bist`` is the longest run, with 6.7 ms simulated against 4.9 ms with one BIST run. Each BIST run lasts
+870,932 to 870,940 ns, or 87,093 to 87,094 core cycles from the START write to the rise of ``bist_done``, where
+``BIST_CYCLES`` is 87,093. ``LINE_CYCLES`` reads as follows against the goal of 2880:
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +401,7 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Coverage is part of the sign-off step in ``scripts/ci_test.sh``, so CI fails when lines or branches drop below 90%.
-The figures below were read on the current RTL with the current runs.
+The figures below were read on the RTL with the functional ECO and the runs above.
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +435,9 @@ The testbench sees the pins only, because the bench check counts any reference i
 simulates the RTL without its assertions. A test can therefore catch a mutant only through the outputs. The table
 gives the four survivors of the current draw and the mutants of the draw that only ``test=idle`` catches. The four
 survivors change no output under any input that we know of. Since the regional clock gates, the draw no longer holds
-two mutants of the earlier draw. We keep both in the table and checked each by hand on a copy of the current RTL with
-the mutant in place: the underflow synchronizer's first stage without reset fails ``test=idle`` from a start of all
-ones, and ``hold_next`` stuck at 0 passes every run. We also ran the read-count mutant's own mutated design
+two mutants of the earlier draw. We keep both in the table and checked each by hand on a copy of the RTL at commit
+e543948 with the mutant in place: the underflow synchronizer's first stage without reset fails ``test=idle`` from a
+start of all ones, and ``hold_next`` stuck at 0 passes every run. We also ran the read-count mutant's own mutated design
 (``+signoff_mutant=2``) in three video runs. The other reasons are read from the RTL.
 
 .. list-table::

@@ -192,6 +192,12 @@ bytes between timing codes are blanking, ``80 10`` repeated. An output field car
 After a video domain reset, ``vid_out`` carries blanking without timing codes until the first input timing code.
 Lines of the 10-line history that precede the reset count as V = 1 and F = 0.
 
+A video domain reset in the vertical blanking of the input, while the output still sends the last lines of the field
+before it, drops the rest of that field. The output line in progress is cut, and the field's remaining output lines
+are sent as blanking lines with V = 1. The next field is processed and shown whole, at its usual lines, if the reset
+was released before the last blanking SAV ahead of it. Otherwise that field is skipped as well (see Video input), and
+the output resumes with the field after it.
+
 Original fields are sent byte for byte as the selected input field. Interpolated fields are computed as the
 specification, section Interpolation, defines. The output buffer holds 64 pixels. If it is empty when an active pixel
 is due, einbeck sends ``80 10`` for that pixel and sets ``STATUS.UNDERFLOW``. This never happens in use, and the
@@ -299,8 +305,19 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes, and so do 
 
 ``ENABLE`` lets einbeck process the fields that start while it is 1. Clearing it lets the current field finish. While
 memory BIST runs, ``ENABLE`` acts as 0, so no field starts during a run.
+
+A BIST run starts when the ``START`` write takes effect and lasts 87,088 ``clk_core`` cycles, while ``BIST_RUNNING``
+reads 1. ``BIST_DONE`` is set and ``bist_done`` rises in the next cycle, 87,089 cycles after the start. Both figures
+were measured by a probe in a simulation of the testbench run ``test=bist``, where ``bist_done`` rose 870,933 ns
+(87,093 cycles and 3.4 ns) after the 24th rising edge of ``spi_sclk`` of the ``START`` write.
+
 ``CORE_RESET`` and ``VIDEO_RESET`` hold the core or video domain in reset while they are 1. ``irq`` is high while
 ``IRQ_ENABLE`` is 1 and any bit 0 to 5 of ``STATUS`` is set. ``bist_done`` follows ``STATUS.BIST_DONE``.
+
+A field that ``VIDEO_RESET`` cuts short stays active, with ``FIELD_ACTIVE`` and ``PIPELINE_CLOCK`` at 1, for as long
+as the reset is held, because the core ends a field only at its last line or at the next field start. A BIST request
+in that state is refused. A ``CORE_RESET`` pulse ends the field, and a request after it runs while ``VIDEO_RESET``
+is still held.
 
 ``PIPELINE_CLOCK`` and ``CONTROL_CLOCK`` show whether the core's two regional clocks run (see the specification,
 section Clock gating). ``PIPELINE_CLOCK`` reads 1 whenever ``FIELD_ACTIVE`` or ``BIST_RUNNING`` reads 1, and 0 while
@@ -358,6 +375,8 @@ Concurrent requests
        ``STATUS.WRITE_DROPPED``
    * - a BIST request while ``ENABLE`` is 1 or a field is active
      - refused, ``STATUS.BIST_REFUSED`` is set and nothing else changes
+   * - a BIST request while ``VIDEO_RESET`` is held after it cut a field
+     - refused as above, because the cut field stays active until a ``CORE_RESET`` pulse
    * - a field start while BIST runs
      - the field is not processed; its output lines are blanking
    * - input FIFO full

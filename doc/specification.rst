@@ -297,8 +297,9 @@ The vectors go into one ``RM_IHPSG13_1P_512x16_c2_bm_bist``. Block row k is stor
 128 (k mod 4) + b for block b. While output block row r is produced, rows r - 1, r and r + 1 are read and row r + 2
 arrives. Row k arrives in input lines 4k + 2 to 4k + 5, and output line y is produced from the end of input line y + 9,
 so row r + 2 starts to arrive only after the last line of row r - 2 is done, and row r + 1 is complete before the first
-line of row r starts. An assertion in ``vector_unit`` fails if a row in use is overwritten. Vector rows of L / 4 and
-above are dropped.
+line of row r starts. An assertion in ``vector_unit`` fails if a row in use is overwritten. The rows stay in use until
+the last line of the field is done, or until the next field starts, because a field that a video reset cuts short
+never reaches its last line. Vector rows of L / 4 and above are dropped.
 
 Clocks
 ------
@@ -368,17 +369,19 @@ from synthesis on register enables. At least 90% of flops sit behind a gate.
    * - capture
      - ``vid_clk``
      - line count, field type, word and vector capture, write side of the input and vector FIFOs
-     - every timing code, from its first byte, and the active bytes of lines that carry words or vectors of a valid
-       field
+     - every timing code, from its first byte, and the active bytes of lines that carry words of a valid field or
+       vectors of a valid interpolated field
 
-The registers that run in idle sit outside the regions. On ``core_clk`` they are the reset synchronizers, the soft
-reset registers, the video clock watchdog, the synchronizers of the SPI commands and of the underflow report, and the
-region enables, all in ``clk_rst``, together with the read-side pointer synchronizers and side resets of the FIFOs.
-On ``vid_clk`` they are the timing path, because the output carries timing codes in every line: the code decoder,
-the active-byte count and the capture enable in ``vid_in``, the code history, pixel select and encoder of
-``out_fmt``, the output buffer's read side, and the video resets and watchdog toggle. The input port registers of
-all four streams stay on the root as well (see below), and so does the field valid flag. That flag falls as soon as
-either domain is reset, and the output must see it fall in a blanking line too, where the capture region is closed.
+The registers that run in idle sit outside the regions. On ``core_clk`` they are the reset synchronizers, the soft reset
+registers, the video clock watchdog, the synchronizers of the SPI commands and of the underflow report, and the region
+enables, all in ``clk_rst``, together with the read-side pointer synchronizers and side resets of the input and vector
+FIFOs. The output buffer's write side leaves reset on the pipeline clock, because nothing is pushed into it before that
+region has run for several cycles. On ``vid_clk`` they are the timing path, because the output carries timing codes in
+every line: the code decoder, the active-byte count and the capture enable in ``vid_in``, the code history, pixel select
+and encoder of ``out_fmt``, the output buffer's read side, and the video resets and watchdog toggle. The input port
+registers of all four streams stay on the root as well (see below), and so does the field valid flag. That flag falls as
+soon as either domain is reset, and the output must see it fall in a blanking line too, where the capture region is
+closed.
 
 A region's enable is a register beside its gate. The gate's latch thus sees a clean level, and the request, which is
 an OR over units across the core, has a whole cycle to arrive. A region runs one cycle after its request, so it takes
@@ -411,7 +414,8 @@ read-data register share the column gate and the regional gate above it, and ``f
 share the regional gate, so common path removal takes it out. It still counts on every path that leaves one tree
 for another:
 
-- ``mbist`` in the control region to the macros in the pipeline region, in ``bist``,
+- ``mbist`` in the control region to the macros' BIST pins and the BIST data registers beside them in the pipeline
+  region, in ``bist``,
 - configuration registers into the pipeline,
 - the always-on registers to either region and back,
 - the first scan flops of each chain in ``shift``.
@@ -419,8 +423,9 @@ for another:
 These paths see each gate in series as skew, and a register behind a regional, a unit and a register-level gate
 passes three gate cells. The balance below the gates must absorb it. ``vid_clk`` gets no balance step after the
 tree. The video port registers therefore stay out of the capture region, on the root as they were before the
-regional gates: ``vid_prev`` and the phase flags with no gate, ``vid_next`` and ``vid_vec`` behind the
-register-level gate that synthesis makes from their hold enables. The port registers must still lie within 3% of
+regional gates. They take every byte and have no enable, so that synthesis puts no register-level gate ahead of
+them either. The hold enables that keep the unused ``vid_next`` and ``vid_vec`` streams still act on the two stages
+behind their port registers. The port registers must still lie within 3% of
 the period (0.556 ns) of the clock's mean arrival over all its sinks, and the capture region and the FIFO words lie
 deeper in the tree than they do. The fourth ECO round (flow/eco_close.tcl) therefore delays each port register
 clocked more than 0.3 ns before that mean with a chain of buffers on its clock pin, and the input data by as much for
@@ -527,9 +532,10 @@ Modes
 
 Scan is full muxed-D scan with one chain group per clock domain, so no chain mixes clocks. Eight core chains run from
 ``vid_prev[7:0]`` to ``vid_out[7:0]``, the video chain from ``vid_vec[0]`` to ``irq``, and the SPI chain from
-``vid_vec[1]`` to ``bist_done``. In shift mode each scan input and output is timed against the clock of its own chain,
-with the budget of its pad. The output multiplexers for scan sit in the chip top. Clock gates pass the clock while
-``scan_en`` is 1.
+``vid_vec[1]`` to ``bist_done``. Each chain starts at the flop nearest its scan-in pad that no clock gate drives, so its
+scan input's hold is checked against the ungated branch of the tree. In shift mode each scan input and output is timed
+against the clock of its own chain, with the budget of its pad. The output multiplexers for scan sit in the chip top.
+Clock gates pass the clock while ``scan_en`` is 1.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -541,8 +547,23 @@ around each change of ``A_BIST_EN``, as the macro datasheet requires. At the end
 ``STATUS.BIST_FAIL`` with ``BIST_RESULT`` if a macro failed. After BIST the line slots and vector rows hold test
 patterns, which no later field reads because every shown field writes its own lines first.
 
-Memory BIST is reset by ``rst_n`` alone, so it also runs while the video clock is stopped or a soft reset is held. A
-bank column's clock gate stays open while BIST holds the macros.
+Memory BIST is reset by ``rst_n`` alone, so it also runs while the video clock is stopped or a soft reset is held. So
+are the BIST data registers beside each macro and the read-data registers at the macro pins, which return BIST reads
+as well as functional ones. A bank column's clock gate stays open while BIST holds the macros.
+
+``mbist`` sits at the east end of the band and drives all nine macros. The hold, ``A_BIST_EN``, the strobes and the
+address reach the macro pins directly. The strobes and the address have more than 4 ns to spare at the slow corner,
+and the hold and ``A_BIST_EN`` change only four cycles away from any access. The data bit of the March pattern drives
+every ``A_BIST_DIN`` pin, 528 in all, and was the worst setup path of the release. Each bank column and the vector
+unit therefore register it beside their macro, on the column clock that the macro shares, and each register drives
+only the 64 or 16 pins of its own macro. ``mbist`` sends the bit a cycle ahead of its access, so that it reaches the
+pins in the same cycle as the address and ``A_BIST_WEN``. The read data returns to ``mbist`` two cycles after the
+read, where it is compared with the bit sent for that read three cycles earlier.
+
+At the pins ``A_MEN`` and ``A_BIST_MEN`` are low for four cycles before ``A_BIST_EN`` rises and four after, and for
+four cycles before it falls and four after. A run lasts 87,088 core cycles: 10 for each of the 8,704 words of the nine
+macros, and 48 for twelve waits of four cycles (before ``A_BIST_EN`` rises, before each macro, after the last macro
+and after ``A_BIST_EN`` falls).
 
 Testing one macro at a time keeps the array current to one access per cycle, against about 0.6 accesses per cycle over
 eight banks in the interpolated workload.
@@ -633,6 +654,7 @@ field starting). The budgets are set against full load:
      - ``A_MEN`` high on under 5% of core cycles
 
 In pass-through ``fetch``, ``vector_unit`` and ``median`` are gated off and only the banks of the shown field are
-enabled, each for 180 writes and 180 reads per four lines (2.8% of its cycles). In idle the pipeline and control
-regions are closed, and the capture region runs only for the four video cycles that follow the first byte of each
-timing code.
+enabled, each for 180 writes and 180 reads per four lines (2.8% of its cycles). In an original field the capture
+region runs only through the timing codes and the active bytes of the field's active lines. In idle the pipeline and
+control regions are closed, and the capture region runs only for the four video cycles that follow the first byte of
+each timing code.

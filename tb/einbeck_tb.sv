@@ -17,6 +17,8 @@ module einbeck_tb;
   localparam int MAX_FIELDS = 16;
   localparam int MAX_LINES = 288;
   localparam int SHIFT_CYCLES = 4096;             // more than any scan chain holds
+  localparam int BIST_CYCLES = 87093;             // core cycles from the START write to the rise of bist_done
+  localparam int WRITE_CYCLES = 8;                // a write takes effect within 8 core cycles of its last bit
 
   // CLOCKS
   localparam real VIDEO_PERIOD = 18.518;
@@ -569,10 +571,14 @@ module einbeck_tb;
     end
   endtask
 
+  // After a video disruption the input needs a SAV with V = 1 before it sees a field start, so a release after the
+  // last blanking SAV ahead of a field skips that field as well.
   function automatic bit line_is_shown(input int field);
+    real skip_before;
     if (!field_enabled[field]) return 1'b0;
     for (int i = 0; i < disruptions; i++) begin
-      if (field_start[field] <= disruption_end[i] && disruption_start[i] <= $realtime) return 1'b0;
+      skip_before = disruption_video[i] ? field_start[field] - LINE_TIME : field_start[field];
+      if (skip_before <= disruption_end[i] && disruption_start[i] <= $realtime) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -785,6 +791,10 @@ module einbeck_tb;
   // SPI HOST
 
   real spi_free_time = 0.0;
+  real last_bit_time = 0.0;                       // rising edge of bit 24 of the last transfer
+  real bist_done_rise = 0.0;
+
+  always @(posedge bist_done) bist_done_rise = $realtime;
 
   task automatic spi_transfer(input logic [7:0] command, input logic [15:0] data, input int bits, input bit early_rise,
                               output logic [15:0] result);
@@ -802,6 +812,7 @@ module einbeck_tb;
       #(SPI_PERIOD / 2);
       sampled = spi_miso;
       spi_sclk = 1'b1;
+      if (i == 23) last_bit_time = $realtime;
       if (i < 24 && sampled !== 1'b0) fail($sformatf("spi_miso is %b before rising edge %0d, in the command or turnaround bits", sampled, i + 1));
       if (i >= 24) result[39 - i] = sampled;
       #(SPI_PERIOD / 2);
@@ -1004,7 +1015,19 @@ module einbeck_tb;
     read_line_cycles(figure);
   endtask
 
+  // The capture region runs through every timing code and through the active bytes of lines that carry words, or
+  // vectors of an interpolated field. No pin shows that region, so the rule is applied to the stream being sent.
+  task automatic check_capture_closed(input string what);
+    bit vectors_used;
+    vectors_used = vector_line() && field_code[source_field][4];
+    if (!source_v || vectors_used || source_byte < ACTIVE_POSITION + 8 || source_byte > LINE_BYTES - 8)
+      fail($sformatf("scenario: the capture region is open %s (input line %0d of field %0d, byte %0d)", what, source_y,
+                     source_field, source_byte));
+  endtask
+
   task automatic run_reset_core();
+    int pulse_line;
+
     write_register(SCRATCH, 16'hC3A5);
     wait_field_line(0, 5, 600);
     disruption_begin(1'b0);
@@ -1025,13 +1048,17 @@ module einbeck_tb;
     write_register(WEIGHT_SHIFT, shadow[WEIGHT_SHIFT]);
     expect_register(STATUS, 16'h0000, EVENTS, "write after CORE_RESET");
 
-    // A pulse within one blanking line of the input, while output line 282 leaves. The capture region is closed in
-    // such a line, and the output must still drop the field at once rather than run the buffer empty.
+    // A pulse within one blanking line of the input, while output line L - 6 leaves. The capture region must be
+    // closed for the whole pulse, and the output must still drop the field at once rather than run the buffer empty.
     wait_field_line(1, lines + 4, 400);
+    pulse_line = source_line;
+    check_capture_closed("at the CORE_RESET pulse");
     disruption_begin(1'b0);
     write_register(CONTROL, shadow[CONTROL] | CORE_RESET);
     write_register(CONTROL, shadow[CONTROL] & ~CORE_RESET);
     disruption_end_now();
+    if (source_line != pulse_line) fail("scenario: the CORE_RESET pulse did not stay within one input line");
+    check_capture_closed("at the end of the CORE_RESET pulse");
     expect_register(STATUS, 16'h0000, EVENTS, "after a short CORE_RESET in vertical blanking");
     wait_stream_end();
   endtask
@@ -1053,7 +1080,24 @@ module einbeck_tb;
     join_none
     expect_register(SCRATCH, 16'h5AC3, 16'hFFFF, "first access after VIDEO_RESET");
     expect_register(STATUS, 16'h0000, EVENTS, "after VIDEO_RESET");
+
+    // A reset in the input's vertical blanking while output line 7 of field 2 leaves. The core still holds that
+    // field's rows of vectors, and the release comes well before the last blanking SAV, so field 3 must be shown.
+    wait_field_line(2, lines + 1, 600);
+    disruption_begin(1'b1);
+    write_register(CONTROL, shadow[CONTROL] | VIDEO_RESET);
+    wait_field_line(2, lines + 3, 600);
+    write_register(CONTROL, shadow[CONTROL] & ~VIDEO_RESET);
+    fork
+      begin
+        #300.0;
+        disruption_end_now();
+      end
+    join_none
+    expect_register(STATUS, 16'h0000, EVENTS, "after VIDEO_RESET in vertical blanking");
     wait_stream_end();
+    if (field_shown_lines[3] != lines)
+      fail($sformatf("field 3 after a VIDEO_RESET in vertical blanking showed %0d of %0d lines", field_shown_lines[3], lines));
   endtask
 
   task automatic run_reset_spi();
@@ -1081,10 +1125,46 @@ module einbeck_tb;
     wait_stream_end();
   endtask
 
-  task automatic run_bist();
+  // One BIST run, from the START write to the rise of bist_done. Whatever else holds the core, the run must last
+  // BIST_CYCLES and end with BIST_DONE and no failing macro. held gives the STATUS events that stand during the run.
+  // The caller then clears every event, which these reads have already compared, so that a failed run does not carry
+  // BIST_FAIL into the next one.
+  task automatic run_one_bist(input logic [15:0] held, input string what);
     real deadline;
-    int resumed;
+    real started;
+    int run_cycles;
 
+    write_register(BIST_CONTROL, 16'h0001);
+    started = last_bit_time;
+    bist_active = 1'b1;
+    expect_register(STATUS, held | BIST_RUNNING | PIPELINE_CLOCK | CONTROL_CLOCK, 16'hFFFF, {"BIST started ", what});
+    deadline = $realtime + 3.0e6;
+    while (bist_done !== 1'b1) begin
+      if ($realtime > deadline) fail_now({"bist_done did not rise within 3 ms ", what});
+      #1000.0;
+    end
+    bist_active = 1'b0;
+
+    // run length
+    run_cycles = int'((bist_done_rise - started) / core_period);
+    $display("%t BIST finished %s: %0.1f ns, %0d core cycles from the START write to bist_done", $realtime, what,
+             bist_done_rise - started, run_cycles);
+    if (run_cycles < BIST_CYCLES - WRITE_CYCLES || run_cycles > BIST_CYCLES + WRITE_CYCLES)
+      fail($sformatf("BIST %s took %0d core cycles, expected %0d within %0d", what, run_cycles, BIST_CYCLES, WRITE_CYCLES));
+
+    // Once a field has started, every line entry runs the pipeline clock for a few cycles, so PIPELINE_CLOCK is not
+    // compared between fields.
+    expect_register(STATUS, held | BIST_DONE, ~PIPELINE_CLOCK, {"BIST finished ", what});
+    expect_register(BIST_RESULT, 16'h0000, 16'hFFFF, {"BIST finished ", what});
+  endtask
+
+  task automatic check_shown_after_bist(input int field, input string what);
+    if (field >= fields || field_shown_lines[field] != lines)
+      fail($sformatf("field %0d after BIST %s showed %0d of %0d lines", field, what,
+                     field < fields ? field_shown_lines[field] : 0, lines));
+  endtask
+
+  task automatic run_bist();
     // refused while video runs
     wait_field_line(0, 5, 600);
     write_register(BIST_CONTROL, 16'h0001);
@@ -1096,29 +1176,50 @@ module einbeck_tb;
     wait_field_line(0, 8, 600);
     write_register(CONTROL, shadow[CONTROL] & ~ENABLE);
     wait_status_clear(FIELD_ACTIVE, 40 * LINE_TIME, "waiting for the end of field 0");
-    write_register(BIST_CONTROL, 16'h0001);
-    bist_active = 1'b1;
-    expect_register(STATUS, BIST_RUNNING | PIPELINE_CLOCK | CONTROL_CLOCK, 16'hFFFF, "BIST started");
-    deadline = $realtime + 3.0e6;
-    while (bist_done !== 1'b1) begin
-      if ($realtime > deadline) fail_now("bist_done did not rise within 3 ms");
-      #1000.0;
-    end
-    bist_active = 1'b0;
-    $display("%t BIST finished", $realtime);
-    // Once a field has started, every line entry runs the pipeline clock for a few cycles, so PIPELINE_CLOCK is not
-    // compared between fields.
-    expect_register(STATUS, BIST_DONE, ~PIPELINE_CLOCK, "BIST finished");
-    expect_register(BIST_RESULT, 16'h0000, 16'hFFFF, "BIST finished");
-    write_register(STATUS, BIST_DONE);
+    run_one_bist(16'h0000, "with ENABLE clear");
+    write_register(STATUS, EVENTS);
     expect_register(STATUS, 16'h0000, ~PIPELINE_CLOCK, "BIST_DONE cleared");
 
-    // video resumes at the next field
+    // video resumes at field 2
     wait_clear_of_field_start();
     write_register(CONTROL, shadow[CONTROL] | ENABLE);
-    resumed = fields_started;
+
+    // video clock stopped
+    // The clock stops in input line L + 10, after the last output line of field 2 and ahead of the last blanking SAV
+    // before field 3, so the input sees field 3 start and the field must be shown.
+    wait_field_line(2, 8, 600);
+    write_register(CONTROL, shadow[CONTROL] & ~ENABLE);
+    wait_status_clear(FIELD_ACTIVE, 40 * LINE_TIME, "waiting for the end of field 2");
+    wait_field_line(2, lines + LATENCY_LINES, 600);
+    disruption_begin(1'b1);
+    video_clock_run = 1'b0;
+    #2000.0;
+    expect_register(STATUS, VIDEO_LOST, EVENTS, "video clock stopped before BIST");
+    run_one_bist(VIDEO_LOST, "with the video clock stopped");
+    video_clock_run = 1'b1;
+    repeat (32) @(negedge vid_clk_i);
+    disruption_end_now();
+    write_register(STATUS, EVENTS);
+    expect_register(STATUS, 16'h0000, ~PIPELINE_CLOCK, "BIST_DONE and VIDEO_LOST cleared");
+    write_register(CONTROL, shadow[CONTROL] | ENABLE);
+
+    // CORE_RESET held
+    // BIST ends in input line L + 9 of field 4, which leaves time to enable field 5 before its first SAV.
+    wait_field_line(3, 8, 600);
+    write_register(CONTROL, shadow[CONTROL] & ~ENABLE);
+    wait_status_clear(FIELD_ACTIVE, 40 * LINE_TIME, "waiting for the end of field 3");
+    disruption_begin(1'b0);
+    write_register(CONTROL, shadow[CONTROL] | CORE_RESET);
+    run_one_bist(16'h0000, "with CORE_RESET held");
+    write_register(STATUS, EVENTS);
+    write_register(CONTROL, (shadow[CONTROL] & ~CORE_RESET) | ENABLE);
+    disruption_end_now();
+    expect_register(STATUS, 16'h0000, ~PIPELINE_CLOCK, "BIST_DONE cleared after CORE_RESET");
+
     wait_stream_end();
-    if (resumed >= fields || !field_enabled[resumed]) fail("no field started after BIST with ENABLE set");
+    check_shown_after_bist(2, "with ENABLE clear");
+    check_shown_after_bist(3, "with the video clock stopped");
+    check_shown_after_bist(5, "with CORE_RESET held");
   endtask
 
   task automatic run_clock_stop();

@@ -1,0 +1,67 @@
+Two builds from clean clones
+============================
+
+Release 1.1 did not rebuild. A ``make signoff`` of its inputs (commit c485389) from a fresh clone at another path, in
+a new empty build folder, gave SIGNOFF FAIL on hold at the slow corner, -0.017 ns on the scan path from
+``u_spi_regs.status[0]`` to ``u_clk_rst.underflow_event``, where run signoff-empty had read +0.069 ns at that corner.
+Setup read +0.268 against +0.253 ns and the cell area 909,506 against 909,795 um2, so the two databases differed
+while the synthesized netlist (38,569 cells) was the same. This record looks for the stage where builds part, and
+gives the two builds of release 1.2.
+
+Where builds part
+-----------------
+
+We cloned c485389 to a second path (``/work/rebuild-b``), linked its ``build/`` to a new empty folder and ran ``make
+gds THREADS=12 FLOW_THREADS=12``, the thread count of run signoff-empty, whose build folder was still on the machine.
+After each stage we compared the stage's databases byte for byte with those of run signoff-empty (``cmp``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - databases compared
+     - result
+   * - synthesis (netlist, ``1_synth.odb``, SDC)
+     - 4
+     - identical
+   * - floorplan, placement (``2_*`` and ``3_*``), scan chain file
+     - 13
+     - identical
+   * - clock tree, global route, detailed route, fill, final report
+     - 9
+     - identical; ``6_final.spef`` differs only in its date line
+   * - first to fifth ECO rounds
+     - 12
+     - identical; the fifth round's GDS differs in its time stamps, and KLayout's layout comparison finds the same
+       cells and shapes
+
+On this machine, at this thread count, the second clone gave the same database as run signoff-empty at every stage,
+so we could not make two builds part, and the failing build's own databases were not at hand to compare. Two causes
+remain that this comparison cannot exclude, and we removed the one that lies in the flow. The failing build ran on
+another machine of the same kind, whose processor may differ (this one reads "AMD EPYC"), and one step of the flow
+depended on timing (below).
+
+The checkout's path reaches no result. It did reach the stamps: the floorplan stage hashed the plan file by its
+absolute name, so a checkout at another path ran every stage again even with nothing changed. The stamps now hold
+the inputs' hashes alone (flow/flow.mk).
+
+One input of the fourth and fifth rounds depended on timing. When the detailed router stops with DRT-1010 (a
+non-orthogonal wire read back at an SRAM pin), the round read the nets to clear from its own log file. That file is
+written by ``tee`` behind the OpenROAD session, so a net whose message had not reached the file yet kept its wire,
+and the next attempt stopped on it again with a different set cleared. In run signoff-empty the fifth round cleared
+53 nets in one attempt, and on a loaded machine the set could differ. The rounds now take the messages from the
+logger itself (``utl::teeStringBegin``), and the new sixth round does the same.
+
+Margin
+------
+
+The release's hold margin of +0.033 ns (fast) was smaller than what a rebuild could change. The sixth ECO round
+(flow/eco_hold.tcl, specification, timing margins) now times the routed database as sign-off does and mends every
+input under 0.05 ns at any corner, then times the result again and mends what its own routing took back. On the
+database of run signoff-empty it added 11 delay cells in the first pass and one in the second, and the worst hold
+went from +0.069/+0.044/+0.033 ns to +0.166/+0.099/+0.056 ns (slow, typical, fast), with setup at +0.257 ns.
+
+Release 1.2 builds
+------------------
+
+RELEASE_BUILDS

@@ -11,23 +11,24 @@ configures it over SPI.
 
 ## Status
 
-**Signed off.** `make signoff THREADS=12 FLOW_THREADS=12 METRICS_THREADS=4 SIGNOFF_THREADS=10` from an empty build
-folder at commit 28b2129 (run signoff-empty, runs/signoff-empty.rst) made every flow stage in one `make`, from
-synthesis through five ECO rounds to the chip GDS, in 2 h 23 min, then gave **SIGNOFF PASS** at einbeck with 29
-checks and none pending, and every own check passed; the target ended with status 0 after 3 h 02 min. The figures
-in the table below come from that run unless a row names another.
+**Releases 1.0 and 1.1 did not rebuild from a clean clone.** `make signoff` of release 1.1's inputs from a fresh
+clone at another path gave SIGNOFF FAIL on hold, -0.017 ns at the slow corner on one scan path where run
+signoff-empty had read +0.069 ns (runs/rebuild-twice.rst). A sixth ECO round now repairs hold on sign-off's own
+timing of the routed database to 0.05 ns at every corner (specification, timing margins), the stamps no longer
+depend on the checkout's path, and the ECO rounds read the router's messages from the logger instead of their log
+file. Release 1.2 (commit 0724c70, no RTL change) is being built twice from empty in clean clones at two paths; until
+its record lands, no release is signed off from a repeatable build.
 
-**Release 1.1 is commit a098e28.** It holds the database of run signoff-empty: `make handoff` wrote the hand-off
-views, and its release run (`signoff run signoff/einbeck.toml --release`, runs/release-1.1.rst) gave SIGNOFF PASS
-with 30 checks and its record check 16 of 16 against runs/signoff.csv. Release 1.0 (commit 8dba90c,
-runs/release-1.0.rst) held the database of run signoff-trim (commit eb55e68), which came from three runs: synthesis
-to the third ECO round from empty (run signoff-gates), the fourth round started by hand with `make`'s commands (run
-signoff-close), and the fifth by `make eco-trim` (run signoff-trim). The database of run signoff-empty differs from
-it a little (setup +0.253 against +0.290 ns, hold +0.033 against +0.027 ns, 153 um2 more cell area;
-runs/signoff-empty.rst); the stage where they part was not found. The sign-off configuration
-leaves out the kit's extra DRC rules, as a release does above 10,000 cells (runs/signoff-rerun.rst). The RTL changed
-after the freeze at 9f5740f for reasons from reviews and reports: the regional clock gates for idle power (commit
-f66d8fc) and the output buffer's stop at 9 free entries for the 2,880-cycle lines.
+**Run signoff-empty** (`make signoff THREADS=12 FLOW_THREADS=12 METRICS_THREADS=4 SIGNOFF_THREADS=10` from an empty
+build folder at commit 28b2129, runs/signoff-empty.rst) gave **SIGNOFF PASS** at einbeck with 29 checks and every own
+check passing. The figures in the table below come from that run unless a row names another. Release 1.1 (commit
+a098e28, runs/release-1.1.rst) holds its database; release 1.0 (commit 8dba90c, runs/release-1.0.rst) held the
+database of run signoff-trim.
+
+**The RTL on main has changed since.** Commit 1f488ba holds a functional ECO for release 1.3: findings RV-2, RV-6,
+RV-7, RV-8 and RV-12 closed, the BIST write data registered beside each macro, BIST read data kept through a soft
+reset (doc/design_review.rst). Its testbench, coverage, mutants and placement pass; it has not been taken through
+the layout, so main's head is not signed off.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -61,24 +62,26 @@ f66d8fc) and the output buffer's stop at 9 free entries for the 2,880-cycle line
 
 What is closed and what is open:
 
-- Closed: one `make signoff` from an empty build folder at 28b2129 (run signoff-empty): every check of the sign-off
-  command (SIGNOFF PASS, no pending row) and every own check, `make signoff` status 0. Release 1.1 on that
-  database, with its hand-off views (`make handoff`) and its release run (SIGNOFF PASS, 30 checks); earlier SIGNOFF
-  PASS in run signoff-trim and in the release run of release 1.0; specification,
-  interface note, design review with two readings of the regional gates, reference model and cases; the testbench
-  on the RTL and on both netlists; mutants and coverage above their bars, with coverage in CI; the own checks of
-  reset, utilization, clock gating, core_clk latency spread, idle and pass-through power, macro enable duty, IR
-  drop with BIST, the scan shift through all ten chains and the kit's well rules on the real SRAM layout; CI
-  (`.ci/run`), 10 of 10 steps in 9 min 36 s at six and six threads on a clean clone of b9ef296 with an empty HOME,
-  beside an antenna probe; 27 minutes at two and two threads on 4108741.
-- Open: the kit's extra DRC rules are not run.
-- Weakness found by a probe: a strict copy of the kit's antenna deck on the chip GDS of run signoff-trim
-  (runs/antenna-strict.rst) finds one net at ratio 202.45 against 200, the SRAM data input `head_data[51]` of line
-  store column 0 through its hold delay cell, and on that of run signoff-empty the same place at 202.22; the
-  sign-off help lets a ratio up to 220 stand. It is not a sign-off
-  check and was left as it is.
-- Findings of the independent review still open in the RTL (doc/design_review.rst): RV-2, RV-6, RV-7, RV-8 and
-  RV-12.
+- Closed: run signoff-empty at 28b2129, every check of the sign-off command (SIGNOFF PASS, no pending row) and every
+  own check; release 1.1 on that database with its hand-off views and release run (SIGNOFF PASS, 30 checks);
+  specification, interface note, design review, reference model and cases; the testbench on the RTL and on both
+  netlists; mutants and coverage above their bars, with coverage in CI; the own checks of reset, utilization, clock
+  gating, core_clk latency spread, idle and pass-through power, macro enable duty, IR drop with BIST, the scan shift
+  through all ten chains and the kit's well rules on the real SRAM layout.
+- Closed: the kit's extra DRC rules on the chip GDS of run signoff-empty, 863 rules and no marker in 94 minutes
+  (runs/drc-extra.rst). The configuration still leaves them out of `make signoff`.
+- Closed in the RTL, not yet in a layout: review findings RV-2, RV-6, RV-7, RV-8 and RV-12 and the BIST findings E-1
+  and E-2 (commit 1f488ba).
+- Open: release 1.2, two builds from empty at 0724c70 (runs/rebuild-twice.rst); the layout of the functional ECO
+  (release 1.3); finding F-2, a `VIDEO_RESET` held after it cut a field keeps the field active and refuses BIST until
+  a `CORE_RESET` pulse (doc/design_review.rst).
+- Not reproduced: the build that failed hold. A second clone at another path gave byte-identical databases to run
+  signoff-empty through all five ECO rounds on this machine (runs/rebuild-twice.rst).
+- Weakness found by a probe: a strict copy of the kit's antenna deck on the chip GDS of runs signoff-trim and
+  signoff-empty (runs/antenna-strict.rst) finds one net at ratio 202.45 and 202.22 against 200, the SRAM data input
+  `head_data[51]` of line store column 0 through its hold delay cell; the sign-off help lets a ratio up to 220 stand.
+  It is not a sign-off check and was left as it is.
+- Considered and not taken: a faster pipeline clock tree (runs/clock-branches.rst).
 
 ## Tools
 

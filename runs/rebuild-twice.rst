@@ -64,4 +64,11 @@ went from +0.069/+0.044/+0.033 ns to +0.166/+0.099/+0.056 ns (slow, typical, fas
 Release 1.2 builds
 ------------------
 
-RELEASE_BUILDS
+Two clean clones of commit 0724c70, at ``/work/rel-a`` and ``/work/release/second/einbeck``, each with ``build/``
+linked to a new empty folder, started at 01:48 UTC side by side:
+
+.. code-block:: none
+
+   make signoff THREADS=12 FLOW_THREADS=12 METRICS_THREADS=3 SIGNOFF_THREADS=6
+
+Synthesis to the third ECO round gave databases byte-identical to each other and to run signoff-empty.

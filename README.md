@@ -81,6 +81,8 @@ What is closed and what is open:
   signoff-empty (runs/antenna-strict.rst) finds one net at ratio 202.45 and 202.22 against 200, the SRAM data input
   `head_data[51]` of line store column 0 through its hold delay cell; the sign-off help lets a ratio up to 220 stand.
   It is not a sign-off check and was left as it is.
+- CI (`.ci/run`): 10 of 10 steps in 15 min 54 s on a clean clone of 1f488ba with an empty HOME, at six and six
+  threads beside the two release builds.
 - Considered and not taken: a faster pipeline clock tree (runs/clock-branches.rst).
 
 ## Tools

@@ -464,8 +464,9 @@ The sixth round (flow/eco_hold.tcl) therefore judges hold as sign-off does, afte
 
 The hold margin of 0.05 ns covers what the round's own routing changes. On the signoff-empty database the first
 pass's routing moved no pin with less than 0.3 ns of hold by more than 11 ps, and the second pass had one pin to
-mend, 0.1 ps under the margin. A rebuild changes nothing, because two builds from clean clones at different paths
-give the same database (runs/rebuild-twice.rst). Setup keeps its own margin: a chain stops where the pin's worst setup
+mend, 0.1 ps under the margin. The round repairs each build on its own timing, so the margin holds for any database
+that the earlier rounds give. Two builds of release 1.2 from clean clones parted in the fourth round, where a list was
+sorted by memory address (runs/rebuild-twice.rst), and each was repaired to the margin. Setup keeps its own margin: a chain stops where the pin's worst setup
 slack over all modes and corners could not pay 0.75 ns a delay cell and still keep 0.2 ns.
 
 Resets

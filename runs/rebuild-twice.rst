@@ -35,11 +35,10 @@ After each stage we compared the stage's databases byte for byte with those of r
      - identical; the fifth round's GDS differs in its time stamps, and KLayout's layout comparison finds the same
        cells and shapes
 
-On this machine, at this thread count, the second clone gave the same database as run signoff-empty at every stage,
-so we could not make two builds part, and the failing build's own databases were not at hand to compare. Two causes
-remain that this comparison cannot exclude, and we removed the one that lies in the flow. The failing build ran on
-another machine of the same kind, whose processor may differ (this one reads "AMD EPYC"), and one step of the flow
-depended on timing (below).
+On this machine, at this thread count, the second clone gave the same database as run signoff-empty at every stage.
+The failing build's own databases were not at hand to compare. The two release 1.2 builds below found the cause: the
+order of one list in the fourth ECO round came from memory addresses. Before that was found, we also removed one step
+that depended on timing (below).
 
 The checkout's path reaches no result. It did reach the stamps: the floorplan stage hashed the plan file by its
 absolute name, so a checkout at another path ran every stage again even with nothing changed. The stamps now hold
@@ -71,4 +70,19 @@ linked to a new empty folder, started at 01:48 UTC side by side:
 
    make signoff THREADS=12 FLOW_THREADS=12 METRICS_THREADS=3 SIGNOFF_THREADS=6
 
-Synthesis to the third ECO round gave databases byte-identical to each other and to run signoff-empty.
+Synthesis to the third ECO round gave databases byte-identical to each other and to run signoff-empty. In the
+fourth round the two builds parted: the build at ``/work/release/second/einbeck`` stayed byte-identical to run
+signoff-empty, and the one at ``/work/rel-a`` did not. Their logs print the same figures up to the legalization
+after the repairs, which reads a different total displacement (8082.2 against 8061.5 um) from a different starting
+HPWL. The DEF of each build holds the same 120 port clock buffers with the same connections, numbered differently.
+
+The cause is one line of flow/eco_close.tcl. The video port registers were collected as database handles and put in
+order by ``lsort -unique``, which sorts the handles' text, and that text is a memory address. Addresses differ from one
+process to the next with the heap's history, which the checkout's path and environment change, so the port
+registers came in another order, their clock chains were numbered and created in another order, and the legalizer,
+which places cells in the order of creation, gave other places. From there every later stage differs. Commit ede56a5
+sorts the registers by name; no other script of the flow sorts handles (the hand-off abstract did, for its list of
+masters, and now sorts names too).
+
+Both builds went on to the sixth round, which repairs each database on its own sign-off timing, so the margin holds
+for each build whatever the order gave.

@@ -79,8 +79,8 @@ HPWL. The DEF of each build holds the same 120 port clock buffers with the same 
 The cause is one line of flow/eco_close.tcl. The video port registers were collected as database handles and put in
 order by ``lsort -unique``, which sorts the handles' text, and that text is a memory address. Addresses differ from one
 process to the next with the heap's history, which the checkout's path and environment change, so the port
-registers came in another order, their clock chains were numbered and created in another order, and the legalizer,
-which places cells in the order of creation, gave other places. From there every later stage differs. Commit ede56a5
+registers came in another order, their clock chains were numbered and created in another order, and the legalizer, given the
+same cells in another order, gave other places. From there every later stage differs. Commit ede56a5
 sorts the registers by name; no other script of the flow sorts handles (the hand-off abstract did, for its list of
 masters, and now sorts names too).
 

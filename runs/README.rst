@@ -196,3 +196,22 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 0
      - 0
      - 909,795 cell area
+   * - `drc-extra <drc-extra.rst>`_
+     - 28b2129 build folder
+     - sign-off's drc check with the kit's extra rules on the chip GDS of run signoff-empty
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 markers, 863 rules, 94 min
+     - 909,795 cell area
+   * - `clock-branches <clock-branches.rst>`_
+     - 28b2129 build folder
+     - count of hold delay cells by clock branch; trial of a faster pipeline tree from placement to global route,
+       not taken
+     - -1.492 at global route (-1.030 released)
+     - not read
+     - -2.854 at global route, before the ECO rounds (-3.402 released)
+     - not read
+     - not run
+     - not recorded

@@ -85,4 +85,24 @@ sorts the registers by name; no other script of the flow sorts handles (the hand
 masters, and now sorts names too).
 
 Both builds went on to the sixth round, which repairs each database on its own sign-off timing, so the margin holds
-for each build whatever the order gave.
+for each build whatever the order gave. Its own timing of the final databases (``build/flow/hold/final/worst.txt``),
+worst over the three modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``/work/rel-a``
+     - ``/work/release/second/einbeck``
+   * - delay cells, first and second pass
+     - 25 and 2
+     - 11 and 1
+   * - hold before the round, fast corner
+     - +0.022 ns
+     - +0.033 ns
+   * - hold after it, slow, typical, fast
+     - +0.115, +0.073, +0.051 ns
+     - +0.166, +0.099, +0.056 ns
+   * - setup after it, slow
+     - +0.312 ns
+     - +0.257 ns

@@ -78,8 +78,7 @@ dict for {key slack} $hold {
 }
 
 set pass $::env(HOLD_PASS)
-set added 0
-set chains 0
+set plan {}
 foreach pin [lsort [dict keys $wanted]] {
   set cells [dict get $wanted $pin]
   if {[dict exists $setup $pin]} {
@@ -97,10 +96,23 @@ foreach pin [lsort [dict keys $wanted]] {
     expr {[dict exists $hold [list $pin $corner]] ? [dict get $hold [list $pin $corner]] : "INF"}
   }]]
   puts [format "Hold at %s: %.3f ns, %d delay cells" $pin $worst [expr {max($cells, 0)}]]
-  if {$cells < 1} continue
+  if {$cells >= 1} {
+    lappend plan [list $iterm $cells]
+  }
+}
 
+# The incremental global route must start before the first new cell: a net that it did not see created gets no
+# guide, and the detailed router leaves it without wire.
+set added 0
+set chains 0
+if {[llength $plan]} {
+  remove_fillers
+  global_route -start_incremental
+}
+foreach entry $plan {
+  lassign $entry iterm cells
   lassign [$iterm getAvgXY] found x y
-  set driven $net
+  set driven [$iterm getNet]
   for {set cell 0} {$cell < $cells} {incr cell} {
     set delay [odb::dbInst_create $block $delay_master eco_hold6_${pass}_$added]
     set delayed [odb::dbNet_create $block eco_hold6_${pass}_net_$added]
@@ -120,9 +132,6 @@ puts "Hold pass $pass: $chains chains, $added delay cells"
 # PLACEMENT AND REROUTE
 # Cells that kept their place and size are locked, so that only the new cells move.
 if {$added > 0} {
-  remove_fillers
-  global_route -start_incremental
-
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -216,6 +225,17 @@ if {$added > 0} {
     detailed_route {*}$route_args
   }
   check_antennas
+
+  # Every net that this round routed again must have its wire.
+  set unrouted {}
+  dict for {name net} $touched {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} {
+      lappend unrouted $name
+    }
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wire after routing: [lrange $unrouted 0 9]"
+  }
 
   filler_placement $::env(FILL_CELLS)
   global_connect

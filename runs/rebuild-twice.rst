@@ -106,3 +106,24 @@ worst over the three modes:
    * - setup after it, slow
      - +0.312 ns
      - +0.257 ns
+
+Sign-off of the first attempt
+-----------------------------
+
+Both builds reached ``signoff run`` at 05:55 UTC. Its parasitics check failed in each:
+
+.. code-block:: none
+
+   FAIL  parasitics   0 of 3 items passed, 217 s
+     fail slow_1p08V_125C: 4 of 46071 loaded nets have no or partial parasitics (unrouted or open?):
+       eco_hold6_1_net_0, eco_hold6_1_net_3, eco_hold6_1_net_5, eco_hold6_1_net_9
+
+The four nets join a delay cell of the sixth round's first pass to its register, and they had no wire at all. The
+round created its cells before it started the incremental global route, so the global router did not see those nets
+made. Seven of the eleven were routed anyway, because legalization moved their cells after the start; the four
+whose cells kept their place got no guide, and the detailed router left them. The same four nets were unrouted in the
+trial of the round on the signoff-empty database, which we had not taken through sign-off. We stopped both sign-off
+runs. Commit 6d7ccfc starts the incremental route first and makes the round fail if any net that it routed again has
+no wire. Both clones were moved to 6d7ccfc, which changes only flow/eco_hold.tcl, and ``make signoff`` started again
+at 06:09 UTC with the same command; every stage up to the fifth ECO round was kept by its stamp, and the sixth round
+ran again.

@@ -16,8 +16,10 @@ clone at another path gave SIGNOFF FAIL on hold, -0.017 ns at the slow corner on
 signoff-empty had read +0.069 ns (runs/rebuild-twice.rst). A sixth ECO round now repairs hold on sign-off's own
 timing of the routed database to 0.05 ns at every corner (specification, timing margins), the stamps no longer
 depend on the checkout's path, and the ECO rounds read the router's messages from the logger instead of their log
-file. Release 1.2 (commit 0724c70, no RTL change) is being built twice from empty in clean clones at two paths; until
-its record lands, no release is signed off from a repeatable build.
+file. Release 1.2 (no RTL change) is being built twice from empty in clean clones at two paths. The first attempt, at
+commit 0724c70, gave SIGNOFF FAIL on parasitics in both builds: the sixth round left four of its delay nets without
+wire. Commit 6d7ccfc fixes that, and the two builds are running its sixth round and sign-off. Until that record
+lands, no release is signed off from a repeatable build.
 
 **Run signoff-empty** (`make signoff THREADS=12 FLOW_THREADS=12 METRICS_THREADS=4 SIGNOFF_THREADS=10` from an empty
 build folder at commit 28b2129, runs/signoff-empty.rst) gave **SIGNOFF PASS** at einbeck with 29 checks and every own
@@ -72,7 +74,8 @@ What is closed and what is open:
   (runs/drc-extra.rst). The configuration still leaves them out of `make signoff`.
 - Closed in the RTL, not yet in a layout: review findings RV-2, RV-6, RV-7, RV-8 and RV-12 and the BIST findings E-1
   and E-2 (commit 1f488ba).
-- Open: release 1.2, two builds from empty at 0724c70 (runs/rebuild-twice.rst); the layout of the functional ECO
+- Open: release 1.2, two builds from empty, at 0724c70 to the fifth ECO round and at 6d7ccfc from the sixth
+  (runs/rebuild-twice.rst); the layout of the functional ECO
   (release 1.3); finding F-2, a `VIDEO_RESET` held after it cut a field keeps the field active and refuses BIST until
   a `CORE_RESET` pulse (doc/design_review.rst).
 - Not reproduced: the build that failed hold. A second clone at another path gave byte-identical databases to run

@@ -105,11 +105,13 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   lappend stage_delays [expr {[rise_arrival [get_pins $name/X]] - [rise_arrival [get_pins $name/A]]}]
 }
-if {[llength $stage_delays] == 0} {
-  error "no routed port clock buffer to measure"
+# With no port clock buffer from the fourth round there is no stage to measure, and a chain end that needs delay
+# stops the round below.
+set stage_delay ""
+if {[llength $stage_delays] > 0} {
+  set stage_delays [lsort -real $stage_delays]
+  set stage_delay [lindex $stage_delays [expr {[llength $stage_delays] / 2}]]
 }
-set stage_delays [lsort -real $stage_delays]
-set stage_delay [lindex $stage_delays [expr {[llength $stage_delays] / 2}]]
 
 set sinks [get_pins -of_objects [all_registers -clock vid_clk -cells] -filter "is_clock"]
 set total 0.0
@@ -117,8 +119,8 @@ foreach pin $sinks {
   set total [expr {$total + [rise_arrival $pin]}]
 }
 set clock_mean [expr {$total / [llength $sinks]}]
-puts [format "vid_clk: %d sinks, mean %.3f ns; port clock buffer stage %.3f ns (median of %d)" [llength $sinks] \
-  $clock_mean $stage_delay [llength $stage_delays]]
+puts [format "vid_clk: %d sinks, mean %.3f ns; port clock buffer stage %s ns (median of %d)" [llength $sinks] \
+  $clock_mean [expr {$stage_delay eq "" ? "none" : [format %.3f $stage_delay]}] [llength $stage_delays]]
 
 set chain_ends [exec python3 -c {
 import json, sys
@@ -139,9 +141,17 @@ foreach name [split [string trim $chain_ends] " \n"] {
   }
   set clock_pin [$inst findITerm CLK]
   set arrival [rise_arrival [sta::find_pin [$clock_pin getName]]]
+  if {$arrival >= $clock_mean - 0.4} {
+    puts [format "Chain end %s: clocked at %.3f ns, 0 stages" $name $arrival]
+    continue
+  }
+  if {$stage_delay eq ""} {
+    error [format "chain end %s is clocked at %.3f ns, more than 0.4 ns before the mean, and no routed port clock\
+      buffer gives the stage delay" $name $arrival]
+  }
   set stages [expr {int(round(($clock_mean - 0.2 - $arrival) / $stage_delay))}]
   puts [format "Chain end %s: clocked at %.3f ns, %d stages" $name $arrival [expr {max($stages, 0)}]]
-  if {$arrival >= $clock_mean - 0.4 || $stages < 1} continue
+  if {$stages < 1} continue
   lassign [$clock_pin getAvgXY] found x y
   set net [$clock_pin getNet]
   set driven $clock_pin

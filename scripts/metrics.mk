@@ -206,3 +206,12 @@ metrics-ir-bist-fails: $(METRICS_IR_ODB)
 		&& grep -q "^FAIL ir bist VSS: worst static drop .*, at most 1.6%," $(METRICS_BUILD)/ir_bist_bad.log \
 		|| { cat $(METRICS_BUILD)/ir_bist_bad.log; echo "ir bist failed for another reason"; exit 1; }
 	@echo "ir bist fails on a grid fed at one row rail, as it should"
+
+# DELAY CELLS
+# A report, not a check: the delay cells of a database by the input that each delays (scripts/delay_cells.tcl).
+DELAY_ODB ?= $(METRICS_SOURCE)
+DELAY_REPORT ?= $(METRICS_BUILD)/delay_cells.txt
+.PHONY: report-delay-cells
+report-delay-cells:
+	@mkdir -p $(dir $(DELAY_REPORT))
+	DELAY_ODB=$(DELAY_ODB) DELAY_REPORT=$(DELAY_REPORT) openroad -no_splash -no_init -exit scripts/delay_cells.tcl

@@ -13,12 +13,13 @@ odb = "$results/eco_hold/6_final.odb"
 gds = "$results/eco_hold/einbeck.gds"
 
 # DRC
-# The kit's main deck and its density rules run. Its extra rules (the maximal deck) are left out, as the command
-# leaves them out of a release over 10,000 cells: on this 7.5 mm2 die their front-end part had not finished after
-# 100 minutes in two runs (runs signoff-first and signoff-make).
+# The kit's main deck, its density rules and its extra rules (the maximal deck) run. On the chip GDS of run
+# signoff-empty the extra rules found no marker and the drc check took 94 minutes on a loaded machine, within the
+# time-outs at patience 4 (runs/drc-extra.rst). A release over 10,000 cells leaves the extra rules out, whatever
+# this key says.
 [decks]
 density = true
-extra_rules = false
+extra_rules = true
 
 # MACROS
 [[macro]]

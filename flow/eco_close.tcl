@@ -131,9 +131,11 @@ proc port_clock_pins {} {
       }
     }
   }
+  # Sorted by name: a list of database handles sorts by memory address, which differs from one run to the next, and
+  # the order numbers and places the delay chains below.
   set pins {}
-  foreach inst [lsort -unique $insts] {
-    set name [$inst getName]
+  foreach name [lsort -unique [lmap inst $insts { $inst getName }]] {
+    set inst [$block findInst $name]
     if {![string match u_core.u_vid_in.* $name] && ![string match u_core.u_out_fmt.* $name]} continue
     set clock [$inst findITerm CLK]
     if {$clock ne "NULL"} {

@@ -14,7 +14,8 @@ write_abstract_lef $::env(HANDOFF_LEF)
 # pins keeps the antenna diodes, which are devices on signal nets, so that it can be compared with the layout.
 set no_devices {}
 set diodes {}
-foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {$inst getMaster}]] {
+foreach name [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
+  set master [[ord::get_db] findMaster $name]
   switch -glob -- [$master getType] {
     COVER* - PAD_SPACER - CORE_SPACER - CORE_FEEDTHROUGH - CORE_WELLTAP - ENDCAP* {
       lappend no_devices [$master getName]

@@ -7,11 +7,13 @@ field back on the forwarded ``vid_clk_o``, runs its core on a 100 MHz ``clk_core
 by a host over SPI. The ports, budgets and registers are specified in the interface note, and the function in the
 specification. These notes add what is needed to put the chip on a board and into a test program.
 
-The views below come from the database of run signoff-empty, which ``make signoff`` built from an empty build
-folder and on which the sign-off command gives SIGNOFF PASS. Release 1.1 (commit a098e28) hands off these views, and
-its release run also gives SIGNOFF PASS (runs/release-1.1.rst). Release 1.0 (commit 8dba90c) handed off the views of
-run signoff-trim's database, whose flow stages did not all run in one ``make`` (runs/release-1.0.rst). What is still
-open is listed at the end of these notes.
+The views below come from release 1.2 (commit 77b32d6), whose ``make signoff`` from an empty build folder gave
+SIGNOFF PASS and the same result in two clean clones at two paths, and whose release run also gives SIGNOFF PASS
+(runs/release-1.2.rst, runs/rebuild-twice.rst). Releases 1.0 (commit 8dba90c) and 1.1 (commit a098e28) did not
+rebuild from a clean clone: a rebuild of release 1.1's inputs missed hold by 0.017 ns. The RTL on main after
+release 1.2 is the candidate for release 1.3, which changes the BIST sequence and the reset behaviour that
+integration sees (interface note); it has no release build yet. What is still open is listed at the end of these
+notes.
 
 Hand-off views
 --------------
@@ -110,6 +112,11 @@ runs signoff-close and signoff-trim:
   a098e28, the pin list is byte for byte ``doc/pin_list.rst``, and the chain file held 10 chains with all 7,818 scan flops. The timing model sessions report +0.253 and +0.069
   ns at the slow corner, +3.884 and +0.044 ns at typical, and +5.979 and +0.033 ns at fast, which are sign-off's
   setup and hold figures on the same database. The read-back of the LEF, netlist, SPEF and SDC was not repeated.
+- release 1.2: ``make handoff`` wrote all 18 files in 45 s at three threads from the final database at commit
+  77b32d6, the pin list is byte for byte ``doc/pin_list.rst``, and the chain file held 10 chains with all 7,818 scan
+  flops. The timing model sessions, one corner each, report +0.220 and +0.158 ns at the slow corner, +3.868 and
+  +0.098 ns at typical, and +5.972 and +0.050 ns at fast, which are sign-off's setup and hold figures on the same
+  database. The read-back of the LEF, netlist, SPEF and SDC was not repeated.
 
 Pads
 ----
@@ -415,7 +422,7 @@ Known limits
 Open items
 ----------
 
-No sign-off check is open: ``signoff/pending`` is empty, and run signoff-empty gives SIGNOFF PASS. These items stay
+No sign-off check is open: ``signoff/pending`` is empty, and release 1.2 gives SIGNOFF PASS. These items stay
 open outside it:
 
 .. list-table::
@@ -424,9 +431,10 @@ open outside it:
    * - item
      - state
    * - one ``make signoff`` from an empty build folder
-     - closed by run signoff-empty at commit 28b2129: SIGNOFF PASS and every own check, 3 h 02 min; release 1.1
-       holds its database (runs/signoff-empty.rst)
+     - closed by release 1.2: two builds from empty at commit 494e4e5, at two paths, SIGNOFF PASS and every own
+       check in both, the same result at every stage, 4 h 47 min each at seven threads (runs/rebuild-twice.rst)
    * - the kit's extra DRC rules
-     - not run
+     - no marker on the chip GDS of run signoff-empty (runs/drc-extra.rst); not run on release 1.2's GDS
    * - review findings RV-2, RV-6, RV-7, RV-8 and RV-12 in the RTL
-     - open (doc/design_review.rst)
+     - open in release 1.2; closed in main's RTL (commit 1f488ba), which has no release build yet
+       (doc/design_review.rst, runs/eco-layout-first.rst)

@@ -215,3 +215,32 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - not read
      - not run
      - not recorded
+   * - `rebuild-twice <rebuild-twice.rst>`_
+     - 494e4e5, two clones
+     - ``make signoff`` from empty at two paths, side by side at seven threads: SIGNOFF PASS in both, every stage's
+       result the same, ``runs/signoff.csv`` byte for byte
+     - +0.220
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 909,864 cell area
+   * - `release-1.2 <release-1.2.rst>`_
+     - 77b32d6
+     - ``make handoff`` and ``signoff run --release`` on the build at ``/work/rel-a``: SIGNOFF PASS, 30 checks,
+       record 16 of 16
+     - +0.220
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 909,864 cell area
+   * - `eco-layout-first <eco-layout-first.rst>`_
+     - c82c83f
+     - the functional ECO's RTL at four threads, niced, to global route (development run, not finished)
+     - -0.42 at global route (flow constraints)
+     - -1.33 at global route
+     - not read
+     - not read
+     - not run
+     - not recorded

@@ -127,3 +127,85 @@ runs. Commit 6d7ccfc starts the incremental route first and makes the round fail
 no wire. Both clones were moved to 6d7ccfc, which changes only flow/eco_hold.tcl, and ``make signoff`` started again
 at 06:09 UTC with the same command; every stage up to the fifth ECO round was kept by its stamp, and the sixth round
 ran again.
+
+The machine was restarted at about 06:37 UTC, during that sixth round, which ended both runs and emptied the build
+folders.
+
+Release 1.2 builds from empty
+-----------------------------
+
+Release 1.2 is commit 77b32d6: commit 6d7ccfc with the name sort of ede56a5 (as 494e4e5) and the ``runs/signoff.csv``
+that its builds wrote. Its flow inputs are those of 494e4e5. Two fresh clones of 494e4e5, at ``/work/rel-a`` and
+``/work/release/second/einbeck``, each with ``build/`` linked to a new empty folder, started at 06:38 UTC side by
+side, at seven threads each so that the two fill 14 of the machine's 15 cores:
+
+.. code-block:: none
+
+   make signoff THREADS=7 FLOW_THREADS=7 METRICS_THREADS=2 SIGNOFF_THREADS=5
+
+A development run of main's RTL ran beside them at nice 19 (runs/eco-layout-first.rst), and so did one CI run.
+After each stage we compared every result file of the two build folders (databases, netlists, SDC, DEF, JSON, text,
+SPEF without its date line) byte for byte, and the two chip GDS files with KLayout's layout comparison, since their
+headers hold the time they were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result files compared
+     - result
+   * - synthesis to the first ECO round
+     - 26 to 91
+     - identical; the SPEF files differ only in their date lines
+   * - second to sixth ECO round
+     - 92 to 130
+     - identical
+   * - chip GDS
+     - 1
+     - the same 307 cells and shapes (KLayout ``LayoutDiff``); the files differ in their time stamps
+   * - ``runs/signoff.csv`` written by ``--record``
+     - 1
+     - identical, byte for byte
+
+Both runs ended with exit status 0: ``/work/rel-a`` at 11:25 and the other at 11:27 UTC, 4 h 47 min and 4 h 48 min.
+Their sign-off verdicts:
+
+.. code-block:: none
+
+   /work/rel-a:                 SIGNOFF PASS einbeck: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   /work/release/second/einbeck: SIGNOFF PASS einbeck: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The one difference is the lock check, which compares the project's locked limits with the specification's copy
+beside the checkout where there is one. Beside ``/work/rel-a`` there is one, and the check passed; beside the second
+path there is none, and the check had nothing to judge. It does not reach the design or a figure. Every own check
+passed in both, with the same figures: reset, utilization 52.68% placed and 60.70% final, clock gating 98.44%,
+``core_clk`` latency spread 0.884 ns, idle 12.6%, pass-through 33.6% and 29.8%, macro enable 2.81%, IR drop with
+BIST 0.220% and 0.195%, scan shift 10 of 10 chains, well rules without a marker.
+
+The sixth round added 11 delay cells in its first pass and one in its second, in both builds. Sign-off's figures,
+worst over the three modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - both release 1.2 builds
+     - run signoff-empty (release 1.1)
+   * - setup, slow corner
+     - +0.220 ns
+     - +0.253 ns
+   * - hold, slow, typical, fast
+     - +0.158, +0.098, +0.050 ns
+     - +0.069, +0.044, +0.033 ns
+   * - cell area
+     - 909,864 um2
+     - 909,795 um2
+   * - power, interpolated workload
+     - 34.083 mW
+     - 34.097 mW
+
+The worst hold sits at the round's margin of 0.05 ns at the fast corner, as the round intends; setup lost 0.033 ns
+to the delay cells. On this machine, at a pinned thread count, two clean clones at two paths now give the same
+result at every stage. The thread count is part of the build command: these builds ran at seven threads and run
+signoff-empty at twelve. Their databases were not compared, since that run's build folder is gone; the figures
+above differ a little, as the sixth round and the thread count would make them.

@@ -6,7 +6,8 @@
 # latency step moved gated branches of core_clk. In run signoff-empty its slowest hold after repair read 0.134 ns
 # and sign-off read 0.069 ns, and a rebuild from a clean clone missed by 0.017 ns on a path that the round had left
 # alone. This round reads the slack that sign-off's own extraction, SDC and corners give on the routed database,
-# adds delay cells beside each pin under the margin, and reroutes only their nets. No clock net is touched here.
+# adds delay cells beside each pin under the margin, sizes up each driver loaded near its capacitance limit there,
+# and reroutes only their nets. No clock net is touched here.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 read_db $::env(ECO_ODB)
@@ -101,14 +102,92 @@ foreach pin [lsort [dict keys $wanted]] {
   }
 }
 
+# DRIVERS NEAR THEIR CAPACITANCE LIMIT
+# flow/eco_hold_timing.tcl lists every pin loaded over 90% of its Liberty limit in any mode and corner. A standard
+# cell there takes the next size of its family, and one that has none gets an sg13g2_buf_4 beside it that takes over
+# all its loads. Pad and macro pins are left to their own entries in the sign-off configuration.
+set load_tables [lsort [glob -nocomplain $::env(HOLD_TIMING)/*.load]]
+if {[llength $load_tables] != 9} {
+  error "expected 9 load tables (3 modes, 3 corners) in $::env(HOLD_TIMING), found [llength $load_tables]"
+}
+set heavy {}
+foreach table $load_tables {
+  set file [open $table]
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] pin limit cap
+    set ratio [expr {$cap / $limit}]
+    if {![dict exists $heavy $pin] || $ratio > [dict get $heavy $pin]} {
+      dict set heavy $pin $ratio
+    }
+  }
+  close $file
+}
+
+proc next_size {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$master getName] -> family size]} {
+    return NULL
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger <= $size} continue
+    set found [[ord::get_db] findMaster ${family}_$bigger]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
+}
+
+set sizing {}
+foreach pin [lsort [dict keys $heavy]] {
+  set sta_pin [sta::find_pin $pin]
+  if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+    error "no pin $pin in the database"
+  }
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match PAD* [$master getType]] || ![$iterm isOutputSignal]} continue
+  if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+    error "clock driver $pin is loaded to [format %.0f [expr {100.0 * [dict get $heavy $pin]}]]% of its limit"
+  }
+  set bigger [next_size $master]
+  puts [format "Load at %s: %.0f%% of its limit, %s to %s" $pin [expr {100.0 * [dict get $heavy $pin]}] \
+    [$master getName] [expr {$bigger eq "NULL" ? "an sg13g2_buf_4 beside it" : [$bigger getName]}]]
+  lappend sizing [list $inst $iterm $bigger]
+}
+
 # The incremental global route must start before the first new cell: a net that it did not see created gets no
 # guide, and the detailed router leaves it without wire.
 set added 0
 set chains 0
-if {[llength $plan]} {
+set sized 0
+if {[llength $plan] || [llength $sizing]} {
   remove_fillers
   global_route -start_incremental
 }
+set driver_buffer [$db findMaster sg13g2_buf_4]
+foreach entry $sizing {
+  lassign $entry inst iterm bigger
+  if {$bigger ne "NULL"} {
+    $inst swapMaster $bigger
+  } else {
+    set net [$iterm getNet]
+    set loads [lmap load [$net getITerms] { expr {$load eq $iterm ? [continue] : $load} }]
+    set buffer [odb::dbInst_create $block $driver_buffer eco_hold6_${pass}_load_$sized]
+    set buffered [odb::dbNet_create $block eco_hold6_${pass}_load_net_$sized]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffered
+    }
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  incr sized
+}
+puts "Load pass $pass: $sized drivers sized up or buffered"
 foreach entry $plan {
   lassign $entry iterm cells
   lassign [$iterm getAvgXY] found x y
@@ -130,8 +209,8 @@ foreach entry $plan {
 puts "Hold pass $pass: $chains chains, $added delay cells"
 
 # PLACEMENT AND REROUTE
-# Cells that kept their place and size are locked, so that only the new cells move.
-if {$added > 0} {
+# Cells that kept their place and size are locked, so that only the new and resized cells move.
+if {$added > 0 || $sized > 0} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

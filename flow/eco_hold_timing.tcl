@@ -23,6 +23,36 @@ foreach pin $pins {
 }
 close $out
 
+# DRIVERS NEAR THEIR CAPACITANCE LIMIT
+# Sign-off's electrical check holds each output's load to its Liberty limit on this extraction. The fourth round sizes
+# drivers with a margin on its own extraction, but the wires that later rounds route again can grow: in the first
+# release 1.3 build two sg13g2_buf_1 drove 325.5 and 315.2 fF against 300 at the slow corner. Every pin loaded over
+# 90% of its limit goes to a .load file beside OUT, for flow/eco_hold.tcl to size its driver up. The report lists pins
+# by slack, worst first; a list whose last line is still over 90% may have been cut short, and stops the round.
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_count 3000 -digits 4
+set text [sta::redirect_string_end]
+set load_out [open [file rootname $::env(OUT)].load w]
+set listed 0
+set last_heavy 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit cap slack]} {
+    continue
+  }
+  incr listed
+  set last_heavy [expr {$cap > 0.9 * $limit}]
+  if {$last_heavy} {
+    puts $load_out [format "%s\t%s\t%s" $pin $limit $cap]
+  }
+}
+close $load_out
+if {$listed == 0} {
+  error "no capacitance check was reported in mode $::env(MODE) at $::env(CORNER)"
+}
+if {$last_heavy} {
+  error "the capacitance report of mode $::env(MODE) at $::env(CORNER) ends on a pin over 90% of its limit"
+}
+
 # WORST PATHS
 foreach kind {min max} {
   set paths [find_timing_paths -path_delay $kind -sort_by_slack]

@@ -21,6 +21,9 @@ PROBE_LINE = 100000
 
 # A window must see the macro under test enabled in nearly every core cycle and no other macro at all. The vector
 # store's test is 1.6 lines long, so its window also holds the cycles before the test starts.
+# The bist test runs BIST three times, the second and third time with the video clock stopped or CORE_RESET held, so
+# that the input lines stand still for a whole run. The schedule and the windows take the first run alone, the one
+# before bist_done first rises, in which the video input runs.
 MIN_ENABLE_SHARE = 0.9
 CORE_PERIOD_NS = 10.0
 
@@ -109,7 +112,8 @@ def write_schedule(netlist, work):
                   f"int bist_to_line_{index} = 0;",
                   f"longint bist_enabled_{index} = 0;",
                   f"always @(negedge tb.clk_core) begin",
-                  f"  if ({reference}.A_BIST_EN === 1'b1 && {reference}.A_BIST_MEN === 1'b1) begin",
+                  f"  if (tb.bist_done_rise == 0.0 && {reference}.A_BIST_EN === 1'b1 && "
+                  f"{reference}.A_BIST_MEN === 1'b1) begin",
                   f"    if (in_window) bist_enabled_{index}++;",
                   f"    if (bist_from_{index} < 0.0) begin",
                   f"      bist_from_{index} = $realtime;",

@@ -220,7 +220,11 @@ the RTL, but no synthesis, timing or power, so its timing and power points are r
        Before this, in run signoff-gates, sign-off's clocks check failed on it: the vid_clk port registers were
        clocked 1.72 to 2.40 ns against the clock's mean of 2.99 ns, which allows 0.556 ns. The fourth ECO round
        (flow/eco_close.tcl) delays the early port registers' clocks to the mean, and the fifth (flow/eco_trim.tcl)
-       the last flop of the video scan chain, a port register in ``shift``. Both rounds stay in the flow.
+       the last flop of the video scan chain, a port register in ``shift``. Both rounds stay in the flow: in release
+       1.3's build, with the gate gone, the fourth round still delayed the port registers' clocks with 80 buffers
+       (120 in release 1.2), because most ``vid_clk`` sinks sit below three levels of clock gates and the port
+       registers are still about 1.2 ns early (runs/release-1.3.rst). Sign-off's clocks check passes with the
+       step (worst port register 0.152 ns from the mean); it was not shown passing without it.
      - the synthesized netlist (no gate on the port registers' clocks); every run compares ``vid_out`` with the
        model; sign-off's clocks check on the port registers
    * - RV-8

@@ -7,13 +7,31 @@ field back on the forwarded ``vid_clk_o``, runs its core on a 100 MHz ``clk_core
 by a host over SPI. The ports, budgets and registers are specified in the interface note, and the function in the
 specification. These notes add what is needed to put the chip on a board and into a test program.
 
-The views below come from release 1.2 (commit 77b32d6), whose ``make signoff`` from an empty build folder gave
-SIGNOFF PASS and the same result in two clean clones at two paths, and whose release run also gives SIGNOFF PASS
-(runs/release-1.2.rst, runs/rebuild-twice.rst). Releases 1.0 (commit 8dba90c) and 1.1 (commit a098e28) did not
-rebuild from a clean clone: a rebuild of release 1.1's inputs missed hold by 0.017 ns. The RTL on main after
-release 1.2 is the candidate for release 1.3, which changes the BIST sequence and the reset behaviour that
-integration sees (interface note); it has no release build yet. What is still open is listed at the end of these
-notes.
+The views below come from release 1.3 (commit dd9a62e), whose ``make signoff`` gave SIGNOFF PASS with every own
+check passing and whose release run also gives SIGNOFF PASS (runs/release-1.3.rst). Release 1.2 (commit 77b32d6)
+stays signed off and rebuilds from an empty build folder (runs/rebuild-twice.rst). Releases 1.0 (commit 8dba90c) and
+1.1 (commit a098e28) did not rebuild from a clean clone. What is still open is listed at the end of these notes.
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 is a functional ECO. What integration sees:
+
+- Resets (RV-12): every field start clears the vector unit's row state. A ``VIDEO_RESET`` in the input's vertical
+  blanking while the core still produces a field no longer lets the next field's first vector write free a row
+  slot; the interface note says what the outputs show in that case.
+- Capture (RV-6): the capture request opens only on the vector lines of interpolated fields, so the capture clock
+  stops in an original field's blanking lines.
+- Video input (RV-7): the ``vid_next`` and ``vid_vec`` port registers are plain registers on the root ``vid_clk``,
+  with their hold enables on the stages behind them.
+- Output buffer and scan (RV-2, RV-8): the output buffer's write-side reset synchronizer runs on the pipeline clock,
+  and each scan chain starts at the flop nearest its scan-in pad that no clock gate drives. The chain file of the
+  hand-off gives the new order; the chains hold 7,829 scan flops, against 7,818.
+- Memory BIST (E-1, E-2): the write data is registered beside each bank column and the vector store, a cycle ahead
+  of the macro; a run still lasts 87,088 core cycles (section Memory BIST). BIST's read-data registers take
+  ``rst_n`` alone, so BIST also runs with ``CORE_RESET`` held or ``vid_clk_i`` stopped.
+- Timing: setup +0.347 ns and hold +0.063 ns at sign-off (+0.220 and +0.050 ns in release 1.2); the BIST write data
+  no longer binds.
 
 Hand-off views
 --------------
@@ -112,6 +130,11 @@ runs signoff-close and signoff-trim:
   a098e28, the pin list is byte for byte ``doc/pin_list.rst``, and the chain file held 10 chains with all 7,818 scan flops. The timing model sessions report +0.253 and +0.069
   ns at the slow corner, +3.884 and +0.044 ns at typical, and +5.979 and +0.033 ns at fast, which are sign-off's
   setup and hold figures on the same database. The read-back of the LEF, netlist, SPEF and SDC was not repeated.
+- release 1.3: ``make handoff`` wrote all 18 files in 53 s at three threads from the final database at commit
+  dd9a62e, the pin list is byte for byte ``doc/pin_list.rst``, and the chain file held 10 chains with all 7,829 scan
+  flops. The timing model sessions, one corner each, report +0.347 and +0.145 ns at the slow corner, +4.171 and
+  +0.105 ns at typical, and +6.282 and +0.063 ns at fast, which are sign-off's setup and hold figures on the same
+  database. The read-back of the LEF, netlist, SPEF and SDC was not repeated on this database.
 - release 1.2: ``make handoff`` wrote all 18 files in 45 s at three threads from the final database at commit
   77b32d6, the pin list is byte for byte ``doc/pin_list.rst``, and the chain file held 10 chains with all 7,818 scan
   flops. The timing model sessions, one corner each, report +0.220 and +0.158 ns at the slow corner, +3.868 and
@@ -422,7 +445,7 @@ Known limits
 Open items
 ----------
 
-No sign-off check is open: ``signoff/pending`` is empty, and release 1.2 gives SIGNOFF PASS. These items stay
+No sign-off check is open: ``signoff/pending`` is empty, and release 1.3 gives SIGNOFF PASS. These items stay
 open outside it:
 
 .. list-table::
@@ -431,10 +454,15 @@ open outside it:
    * - item
      - state
    * - one ``make signoff`` from an empty build folder
-     - closed by release 1.2: two builds from empty at commit 494e4e5, at two paths, SIGNOFF PASS and every own
-       check in both, the same result at every stage, 4 h 47 min each at seven threads (runs/rebuild-twice.rst)
+     - closed by release 1.2 (two builds from empty at two paths, the same result at every stage,
+       runs/rebuild-twice.rst). Release 1.3's build ran from empty through the fifth ECO round at 7ef8f8a and
+       continued at 6d94292, whose inputs to those stages are the same files (runs/release-1.3.rst)
    * - the kit's extra DRC rules
-     - no marker on the chip GDS of run signoff-empty (runs/drc-extra.rst); not run on release 1.2's GDS
-   * - review findings RV-2, RV-6, RV-7, RV-8 and RV-12 in the RTL
-     - open in release 1.2; closed in main's RTL (commit 1f488ba), which has no release build yet
-       (doc/design_review.rst, runs/eco-layout-first.rst)
+     - no marker on release 1.3's chip GDS, in ``make signoff`` (88 minutes); a release run over 10,000 cells leaves
+       them out
+   * - review findings RV-2, RV-6, RV-7, RV-8 and RV-12
+     - closed in release 1.3 (doc/design_review.rst). RV-7 did not remove the cause of the fourth ECO round's port
+       clock step, which stays in the flow (runs/release-1.3.rst)
+   * - finding F-2
+     - open: a ``VIDEO_RESET`` held after it cut a field refuses BIST until a ``CORE_RESET`` pulse (section Memory
+       BIST gives the sequence)

@@ -244,3 +244,24 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - not read
      - not run
      - not recorded
+   * - `release-1.3 <release-1.3.rst>`_, first build
+     - 7ef8f8a
+     - ``make signoff`` at 14 threads from an empty build folder: SIGNOFF FAIL on electrical (two buffers over
+       300 fF), 28 checks passed; the own check of IR drop with BIST failed on its window
+     - +0.346
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 915,156 cell area
+   * - `release-1.3 <release-1.3.rst>`_
+     - 6d94292, dd9a62e
+     - the first build's folder continued from the sixth ECO round at 6d94292: SIGNOFF PASS, 29 checks, every own
+       check (IR with BIST at ad8bef4); ``make handoff`` and ``signoff run --release`` at dd9a62e: SIGNOFF PASS, 30 checks,
+       record 16 of 16
+     - +0.347
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 915,172 cell area

@@ -285,7 +285,10 @@ What the release does not hold
 - The build is not one ``make signoff`` from empty at 6d94292 in a single command: the stages through the fifth
   round ran at 7ef8f8a, whose inputs to those stages are the same files. A build from empty at 6d94292 in a fresh
   clone (``/work/rel13c``, 14 threads, at nice 19 beside the release build's sign-off) was started at 16:06 UTC to
-  compare every stage; it had not ended when this record was written.
+  compare every stage. By 18:05 UTC it had passed the third ECO round, and each stage's result files were the same
+as the first build's: 39 of 40 files of the base flow, 7 of 8 of the first round, 7 of 8 of the second and 8 of 9
+of the third, the one left over in each being the SPEF, which differs only in its date line (``cmp``, ``diff``).
+The later rounds had not run.
 - Finding F-2 (a ``VIDEO_RESET`` held after it cut a field refuses BIST until a ``CORE_RESET`` pulse) stays open, as
   in release 1.2 (doc/design_review.rst).
 - The strict antenna probe (runs/antenna-strict.rst) was not run on this GDS.

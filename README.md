@@ -26,7 +26,9 @@ limit (6d94292) and the IR check takes the first BIST run (ad8bef4). The release
 folder: the stamps, which hash the stages' inputs, kept every stage through the fifth ECO round, and it ran the
 sixth round, the GDS, sign-off and the own checks at 6d94292; the IR check was run again at ad8bef4 on the same
 database. A second build from an empty build folder at 6d94292, in a fresh clone at 14 threads, was started at
-16:06 UTC to compare every stage with the release build; it had not ended when these figures were written.
+16:06 UTC to compare every stage with the release build: through the third ECO round every result file was the
+same as the first build's (each SPEF apart from its date line); it had not gone further when these figures were
+written.
 
 Changes since release 1.2, as integration sees them (doc/integration.rst):
 
@@ -96,9 +98,8 @@ What is closed and what is open:
 - Weakness found by a probe: a strict copy of the kit's antenna deck found one net at ratio 202 against 200 on the
   GDS of runs signoff-trim and signoff-empty (runs/antenna-strict.rst); the sign-off help lets a ratio up to 220
   stand. It is not a sign-off check and was not run on release 1.2's or 1.3's GDS.
-- CI (`.ci/run`): 10 of 10 steps in 38 min 7 s on a clean clone of 9ac9b4a with an empty HOME. The later commits
-  change no file that `make test` runs except `signoff/einbeck.toml`'s drc key, which its steps do not use; the
-  sixth ECO round and the IR check with BIST lie outside it.
+- CI (`.ci/run`): 10 of 10 steps in 11 min 38 s on a clean clone of 424ea44 with an empty HOME, beside the
+  niced comparison build; the commit after it changes only the README and the release record.
 
 ## Tools
 

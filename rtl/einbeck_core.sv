@@ -101,6 +101,7 @@ module einbeck_core
   logic                     in_valid;
   logic                     in_ready;
   logic [IN_ENTRY_BITS-1:0] in_entry;
+  logic                     in_open;
   logic                      vec_in_valid;
   logic                      vec_in_ready;
   logic [VEC_ENTRY_BITS-1:0] vec_in_entry;
@@ -130,6 +131,7 @@ module einbeck_core
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_entry      (in_entry),
+    .in_open       (in_open),
     .vec_valid     (vec_in_valid),
     .vec_ready     (vec_in_ready),
     .vec_entry     (vec_in_entry),
@@ -142,6 +144,7 @@ module einbeck_core
 
   // LINE SEQUENCE
   logic       field_start;
+  logic       field_cut;
   logic [8:0] field_lines;
   logic       field_interp;
   logic       line_start;
@@ -191,8 +194,10 @@ module einbeck_core
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_entry     (in_entry),
+    .in_open      (in_open),
     .cfg_lines    (cfg_lines),
     .field_start  (field_start),
+    .field_cut    (field_cut),
     .field_lines  (field_lines),
     .field_interp (field_interp),
     .field_active (field_active),
@@ -228,6 +233,7 @@ module einbeck_core
     .vec_ready        (vec_in_ready),
     .vec_entry        (vec_in_entry),
     .field_start      (field_start),
+    .field_cut        (field_cut),
     .field_lines      (field_lines),
     .field_interp     (field_interp),
     .line_start       (line_start),

@@ -8,8 +8,10 @@ module line_store
   input  logic                     in_valid,
   output logic                     in_ready,
   input  logic [IN_ENTRY_BITS-1:0] in_entry,
+  input  logic                     in_open,            // the input FIFO's read side is out of reset
   input  logic [8:0]               cfg_lines,
   output logic                     field_start,
+  output logic                     field_cut,
   output logic [8:0]               field_lines,
   output logic                     field_interp,
   output logic                     field_active,
@@ -78,6 +80,8 @@ module line_store
       field_start <= take_field && field_ok;
       if (take_field) begin
         running <= field_ok;
+      end else if (!in_open) begin
+        running <= 1'b0;
       end
       if (take_field && field_ok) begin
         field_lines <= cfg_lines;
@@ -107,20 +111,41 @@ module line_store
     end
   end
 
-  // A field stays active until its last output line is produced. The next field entry ends it in any case, so a
-  // field cut short by a video reset does not hold off memory BIST.
+  // A field stays active until its last output line is produced. A video-domain reset resets the input FIFO's read
+  // side, which cuts the field: no line entry of it comes any more, so no further line starts, and the field ends
+  // once the line in production, if any, has been produced. A field entry wins over the cut, because the read side
+  // leaves reset at the first pipeline clock edge after the release, which may be the edge that takes the entry.
+  logic line_open;                     // an output line of the field is in production
+  logic line_end;
+  logic cut_now;
+
+  assign line_end = field_interp ? line_done : reader_finished;
+  assign cut_now = field_active && !in_open && !line_start && !line_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_open <= 1'b0;
+    end else begin
+      line_open <= line_start || (line_open && !line_end);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       field_active <= 1'b0;
       last_started <= 1'b0;
-    end else if (take_field) begin
-      field_active <= field_ok;
-      last_started <= 1'b0;
-    end else if (start_now && last_now) begin
-      last_started <= 1'b1;
-    end else if (last_started && (field_interp ? line_done : reader_finished)) begin
-      field_active <= 1'b0;
-      last_started <= 1'b0;
+      field_cut <= 1'b0;
+    end else begin
+      field_cut <= !take_field && cut_now;
+      if (take_field) begin
+        field_active <= field_ok;
+        last_started <= 1'b0;
+      end else if (start_now && last_now) begin
+        last_started <= 1'b1;
+      end else if ((last_started && line_end) || cut_now) begin
+        field_active <= 1'b0;
+        last_started <= 1'b0;
+      end
     end
   end
 
@@ -191,7 +216,8 @@ module line_store
 
   // PIPELINE CLOCK REQUEST
   // Entries from the input FIFO request the pipeline clock by themselves. Beyond them, the line store changes only
-  // while a field is active, a line start is passed on, the reader works, or a column holds a write or a read.
-  assign active = field_start | line_start | field_active | reader_active | (|column_active);
+  // while a field is active, a line start or a cut is passed on, the reader works, or a column holds a write or a
+  // read.
+  assign active = field_start | field_cut | line_start | field_active | reader_active | (|column_active);
 
 endmodule

@@ -11,6 +11,7 @@ module vector_unit
   output logic                      vec_ready,
   input  logic [VEC_ENTRY_BITS-1:0] vec_entry,
   input  logic                      field_start,
+  input  logic                      field_cut,
   input  logic [8:0]                field_lines,
   input  logic                      field_interp,
   input  logic                      line_start,
@@ -50,8 +51,8 @@ module vector_unit
     .gated_clk   (gated_clk)
   );
 
-  assign unit_enable = vec_valid | field_start | (line_start & field_interp) | bist_hold | walking | store_men |
-                       inconsistency_valid | block_valid;
+  assign unit_enable = vec_valid | field_start | field_cut | (line_start & field_interp) | bist_hold | walking |
+                       store_men | inconsistency_valid | block_valid;
   assign active = unit_enable;
 
   // FIELD SETTINGS
@@ -319,8 +320,7 @@ module vector_unit
 
   // ROW SLOT RULE
   // A vector write must never land in a row slot that the line in progress reads. Rows r - 1 to r + 1 stay in use
-  // between the lines of a field, until the walk of its last line ends. A field that a video reset cut short never
-  // reaches its last line, so every field start clears the rule as well.
+  // between the lines of a field, until the walk of its last line ends or a video reset cuts the field short.
   logic       rows_in_use;
   logic [1:0] write_slot;
   logic       slot_in_use;
@@ -328,7 +328,7 @@ module vector_unit
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       rows_in_use <= 1'b0;
-    end else if (field_start) begin
+    end else if (field_start || field_cut) begin
       rows_in_use <= 1'b0;
     end else if (line_start && field_interp) begin
       rows_in_use <= 1'b1;

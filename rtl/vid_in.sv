@@ -18,6 +18,7 @@ module vid_in
   output logic                      in_valid,
   input  logic                      in_ready,
   output logic [IN_ENTRY_BITS-1:0]  in_entry,
+  output logic                      in_open,
   output logic                      vec_valid,
   input  logic                      vec_ready,
   output logic [VEC_ENTRY_BITS-1:0] vec_entry,
@@ -289,7 +290,7 @@ module vid_in
     .rd_valid    (in_valid),
     .rd_ready    (in_ready),
     .rd_data     (in_entry),
-    .rd_active   ()
+    .rd_active   (in_open)
   );
 
   // VECTORS

@@ -113,14 +113,18 @@ module line_store
 
   // A field stays active until its last output line is produced. A video-domain reset resets the input FIFO's read
   // side, which cuts the field: no line entry of it comes any more, so no further line starts, and the field ends
-  // once the line in production, if any, has been produced. A field entry wins over the cut, because the read side
-  // leaves reset at the first pipeline clock edge after the release, which may be the edge that takes the entry.
+  // once the line in production, if any, has been produced. The read side leaves reset a few cycles after a short
+  // reset, often before that line ends, so the cut is held until then. A field entry wins over the cut, because the
+  // read side leaves reset at the first pipeline clock edge after the release, which may be the edge that takes it.
   logic line_open;                     // an output line of the field is in production
   logic line_end;
+  logic cut;                           // a video-domain reset has cut the active field
   logic cut_now;
+  logic field_end;
 
   assign line_end = field_interp ? line_done : reader_finished;
-  assign cut_now = field_active && !in_open && !line_start && !line_open;
+  assign cut_now = field_active && (cut || !in_open) && !line_start && !line_open;
+  assign field_end = (last_started && line_end) || cut_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,14 +139,16 @@ module line_store
       field_active <= 1'b0;
       last_started <= 1'b0;
       field_cut <= 1'b0;
+      cut <= 1'b0;
     end else begin
       field_cut <= !take_field && cut_now;
+      cut <= !take_field && field_active && !field_end && (cut || !in_open);
       if (take_field) begin
         field_active <= field_ok;
         last_started <= 1'b0;
       end else if (start_now && last_now) begin
         last_started <= 1'b1;
-      end else if ((last_started && line_end) || cut_now) begin
+      end else if (field_end) begin
         field_active <= 1'b0;
         last_started <= 1'b0;
       end

@@ -70,9 +70,9 @@
       "+test=pan",
       "+test=edges",
       "+test=reset_core",
-      "+test=reset_video",
+      "+test=reset_video,reset_cut",
       "+test=reset_spi",
-      "+test=bist",
+      "+test=bist,reset_held",
       "+test=clock_stop",
       "+test=stalls"
     ]

@@ -75,7 +75,8 @@ With vx = 4 that holds at the picture edges too, where one field's centre line o
 
 Vectors are sent as bytes in two's complement, vx first. A field in the stream is L active lines followed by 12
 blanking lines, with the F bit alternating from field to field. Before the first field the testbench sends 12 blanking
-lines.
+lines. A field that the case marks as blanking is sent with V = 1 in all its L + 12 lines and carries no vectors, so
+the input sees no field start there. It keeps its place in the case files, computed as an original field.
 
 Case files
 ----------
@@ -89,8 +90,8 @@ text, one value a line:
    * - file
      - contents
    * - ``case.hex``
-     - seed (8 digits), L, number of fields F, CANDIDATES, then for each field one byte: phase flags in bits 5:4
-       (``show_next`` in bit 5, ``interp`` in bit 4) and the vector pattern in bits 3:0
+     - seed (8 digits), L, number of fields F, CANDIDATES, then for each field one byte: blanking in bit 6, phase
+       flags in bits 5:4 (``show_next`` in bit 5, ``interp`` in bit 4) and the vector pattern in bits 3:0
    * - ``regs.hex``
      - the register writes made before video starts, address and data alternating, ended by FFFF
    * - ``inputs.hex``
@@ -115,6 +116,11 @@ and ``spi_sclk`` at 40 ns during transfers only, with phases that never line up.
 (below). The host then writes ``regs.hex`` and reads back every register that it wrote. Field f starts at input line
 12 + f (L + 12). The last field's last output line leaves during input line L + 9 of that field, and a run ends with
 the final read of ``STATUS`` in line L + 12 (below). Positions below are given as field f, input line y of that field.
+
+The bench check allows twelve runs, so a run can hold several cases, named in ``+test`` with commas between them.
+They run one after the other, and each later case starts as the first does, after the video stream has stopped and
+``rst_n`` has been low for 1 us. ``test=reset_cut`` runs after ``test=reset_video`` (``+test=reset_video,reset_cut``),
+and ``test=reset_held`` after ``test=bist`` (``+test=bist,reset_held``).
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +192,21 @@ the final read of ``STATUS`` in line L + 12 (below). Positions below are given a
      - 1 interpolated, stall pattern, L = 32
      - prints ``FIGURE line_cycles N`` and clears ``LINE_CYCLES``. Every line is the longest that the fetch rules allow,
        and the output buffer must not run empty.
+   * - ``test=reset_cut``
+     - interpolated, blanking, interpolated, L = 20
+     - writes ``CONTROL`` = 000D (``VIDEO_RESET`` set) in field 0, line 12, byte 200, while output line 2 is produced,
+       then 000C and 0008 at once, so ``ENABLE`` is clear and the pulse ends about 2 us later, before that line has
+       been produced. No field starts in the next 52 input lines. ``STATUS`` is read every 5 us and ``FIELD_ACTIVE``
+       must fall within two lines of the cut. At byte 900 of the next line ``STATUS`` must read 0, ``PIPELINE_CLOCK``
+       included, and a BIST run follows at once (below). ``ENABLE`` is set after it. Field 0 is shown up to line 1 and
+       field 2 must be shown whole.
+   * - ``test=reset_held``
+     - interpolated, blanking, interpolated, L = 20
+     - cuts field 0 as ``test=reset_cut`` does but keeps ``VIDEO_RESET`` at 1 (``CONTROL`` = 000C). ``FIELD_ACTIVE``
+       must fall within two lines, and the ``START`` write follows the read that finds it at 0. BIST must run and pass
+       under the held reset, with no ``CORE_RESET`` write. After the run ``STATUS`` must read 0 at byte 900 of the
+       next line. ``CONTROL`` = 0008 and then 0009 release the reset and set ``ENABLE``, about 22 lines before
+       field 2 starts. Field 0 is shown up to line 1 and field 2 must be shown whole.
 
 Every run checks the following:
 
@@ -267,9 +288,11 @@ cleared and ``STATUS`` must read 0, so a failed run leaves nothing behind for th
 The interface note takes a ``BIST_CONTROL`` write while ``CORE_RESET`` is 1, and refuses a request only while
 ``ENABLE`` is 1 or a field is active. The third run therefore sets ``CORE_RESET`` only after the field has ended.
 Neither document says whether a field that ``CORE_RESET`` cut short still counts as active while the reset is held,
-so no run requests BIST in that state. A field that ``VIDEO_RESET`` cut short stays active while that reset is held,
-so a request is then refused (the design review, F-2). The interface note asks for a ``CORE_RESET`` pulse ahead of
-the request in that case, and no run covers it.
+so no run requests BIST in that state. A field that ``VIDEO_RESET`` cuts short must end by itself, whether the
+reset is released or held, and no field start may be needed for that (the design review, F-2). ``test=reset_cut`` and
+``test=reset_held`` each make one more BIST run after such a cut, checked as above, with ``ENABLE`` clear and no
+``CORE_RESET`` write. The following field is sent as blanking, so only the end of the cut field can let the request
+through.
 
 BIST failures
 ~~~~~~~~~~~~~
@@ -300,8 +323,8 @@ chains themselves with random data.
 Results
 -------
 
-All twelve runs pass on the RTL with the functional ECO. ``signoff run signoff/einbeck.toml --only design,bench``
-reports:
+The twelve cases other than ``test=reset_cut`` and ``test=reset_held`` pass on the RTL with the functional ECO. With
+those twelve alone, ``signoff run signoff/einbeck.toml --only design,bench`` reports:
 
 .. code-block:: text
 
@@ -349,6 +372,47 @@ with ``rst_n`` alone. The mutant check simulates without assertions, so ``test=r
      - 1355
    * - ``test=stalls``
      - 1434
+
+Video reset cuts
+~~~~~~~~~~~~~~~~
+
+On the RTL before the line store ended a cut field (commit 5428d7d), both cases fail, because the cut field stays
+active until the next field starts:
+
+.. code-block:: text
+
+   4831604122 ERROR: VIDEO_RESET pulse: FIELD_ACTIVE still reads 1 71.0 us after the cut with no field start, STATUS 0500
+   4871172934 ERROR: second half of a line after a VIDEO_RESET pulse cut field 0: register 02 reads 0500, expected 0000 (mask ffff)
+   4873940334 ERROR: BIST started after a VIDEO_RESET pulse cut field 0: register 02 reads 0504, expected 0e00 (mask ffff)
+   BENCH FAIL: BIST did not start after a VIDEO_RESET pulse cut field 0
+   7502195470 ERROR: VIDEO_RESET held: FIELD_ACTIVE still reads 1 69.9 us after the cut with no field start, STATUS 0500
+   7504962870 ERROR: BIST started with VIDEO_RESET held after it cut field 0: register 02 reads 0504, expected 0e00 (mask ffff)
+   BENCH FAIL: BIST did not start with VIDEO_RESET held after it cut field 0
+
+On the current RTL ``test=reset_held`` passes. Its BIST run lasts 870,937 ns (87,094 cycles), and field 2 is shown
+whole. ``test=reset_cut`` still fails, with the same four lines as above. A probe outside the testbench shows why. The
+line store ends a cut field when the line in production ends while the input FIFO's read side is still in reset
+(``in_open`` at 0). The active field keeps the pipeline clock running, so the read side leaves reset a few cycles
+after the video domain does, and a pulse that ends before the line does is never seen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - event
+   * - 768.16 us
+     - ``line_start`` of output line 2
+   * - 772.69 us
+     - video domain reset, ``in_open`` falls 10 ns later
+   * - 774.84 us
+     - video domain released, ``in_open`` rises at 774.88 us
+   * - 815.66 us
+     - ``line_done`` of output line 2, with ``in_open`` at 1, so ``field_active`` stays 1
+
+No line entry follows, because ``vid_in`` counts no line until a field starts, so the field stays active until the
+entry of field 2. We ran the case by hand with the release delayed by 10, 20, 30, 45 and 60 us. A delay of 10 us
+fails in the same way (``line_done`` at 805.74 us, after the release at 784.77 us), and 20 us or more passes, since
+the line then ends at 786.1 us while the reset is still held.
 
 Longest line and buffer margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,6 +19,7 @@ module einbeck_tb;
   localparam int SHIFT_CYCLES = 4096;             // more than any scan chain holds
   localparam int BIST_CYCLES = 87093;             // core cycles from the START write to the rise of bist_done
   localparam int WRITE_CYCLES = 8;                // a write takes effect within 8 core cycles of its last bit
+  localparam int CUT_END_LINES = 2;               // a field that a video reset cuts ends within two lines
 
   // CLOCKS
   localparam real VIDEO_PERIOD = 18.518;
@@ -111,6 +112,7 @@ module einbeck_tb;
 
   // RUN STATE
   string       test_name = "";
+  int          case_number = 0;
   int          errors = 0;
   real         core_period = 10.0;
   real         video_period = VIDEO_PERIOD;
@@ -127,7 +129,7 @@ module einbeck_tb;
   int          lines = 16;
   int          fields = 0;
   int          candidates = 12;
-  logic [7:0]  field_code [MAX_FIELDS];           // phase flags in bits 5:4, vector pattern in bits 3:0
+  logic [7:0]  field_code [MAX_FIELDS];           // blanking in bit 6, phase flags in bits 5:4, vector pattern in bits 3:0
   logic [15:0] shadow [128];                      // last value written to each register
 
   // SOURCE STATE
@@ -422,24 +424,10 @@ module einbeck_tb;
     return first_line(fields);
   endfunction
 
-  initial begin
-    foreach (history_line[i]) begin
-      history_line[i] = -1;
-      history_v[i] = 1'b1;
-      history_f[i] = 1'b0;
-      history_field[i] = -1;
-      history_y[i] = 0;
-      history_eav[i] = 0;
-      history_sav[i] = 0;
-    end
-    foreach (field_start[i]) begin
-      field_start[i] = 0.0;
-      field_enabled[i] = 1'b0;
-      field_compared[i] = 0;
-      field_shown_lines[i] = 0;
-      field_cut_lines[i] = 0;
-    end
-  end
+  // A field marked as blanking in case.hex is sent with V = 1 in every line, so the input sees no field start.
+  function automatic bit sent_as_blanking(input int field);
+    return field >= 0 && field_code[field][6];
+  endfunction
 
   // Bytes change at the falling edge of vid_clk_i and are taken by the design at the next rising edge.
   always @(negedge vid_clk_i) begin
@@ -460,7 +448,7 @@ module einbeck_tb;
       source_field = fields - 1;
       source_y = lines + GAP_LINES;
     end
-    source_v = !(source_field >= 0 && source_y < lines);
+    source_v = !(source_field >= 0 && source_y < lines) || sent_as_blanking(source_field);
     source_f = source_field < 0 ? 1'b1 : source_field[0];
     source_row = (source_y - 2) / 4;
     source_part = (source_y - 2) % 4;
@@ -473,7 +461,7 @@ module einbeck_tb;
   endtask
 
   function automatic bit vector_line();
-    return source_field >= 0 && source_y >= 2 && source_row < lines / 4;
+    return source_field >= 0 && !sent_as_blanking(source_field) && source_y >= 2 && source_row < lines / 4;
   endfunction
 
   task automatic send_byte();
@@ -495,11 +483,11 @@ module einbeck_tb;
       history_y[slot] = source_y;
       history_eav[slot] = video_cycle + 1;
       history_sav[slot] = 64'h7FFF_FFFF_FFFF_FFFF;
-      if (source_field >= 0 && source_y == 0) vid_phase = field_code[source_field][5:4];
+      if (source_field >= 0 && source_y == 0 && !source_v) vid_phase = field_code[source_field][5:4];
     end
     if (source_byte == SAV_POSITION) begin
       history_sav[slot] = video_cycle + 1;
-      if (source_field >= 0 && source_y == 0) start_field(source_field);
+      if (source_field >= 0 && source_y == 0 && !source_v) start_field(source_field);
     end
 
     // field streams
@@ -1133,11 +1121,16 @@ module einbeck_tb;
     real deadline;
     real started;
     int run_cycles;
+    logic [15:0] value;
+    logic [15:0] expected;
 
     write_register(BIST_CONTROL, 16'h0001);
     started = last_bit_time;
     bist_active = 1'b1;
-    expect_register(STATUS, held | BIST_RUNNING | PIPELINE_CLOCK | CONTROL_CLOCK, 16'hFFFF, {"BIST started ", what});
+    expected = held | BIST_RUNNING | PIPELINE_CLOCK | CONTROL_CLOCK;
+    read_register(STATUS, value);
+    if (value != expected) fail($sformatf("BIST started %s: register %h reads %h, expected %h (mask ffff)", what, STATUS, value, expected));
+    if ((value & BIST_RUNNING) == 16'h0000) fail_now({"BIST did not start ", what});
     deadline = $realtime + 3.0e6;
     while (bist_done !== 1'b1) begin
       if ($realtime > deadline) fail_now({"bist_done did not rise within 3 ms ", what});
@@ -1254,6 +1247,76 @@ module einbeck_tb;
     wait_stream_end();
   endtask
 
+  // VIDEO RESET CUTS
+  // Field 0 is cut in input line 12, byte 200, while output line 2 is produced, with ENABLE then cleared. Field 1 is
+  // sent as blanking, so no field starts for L + 12 lines after field 0, and the cut field must end by itself.
+  task automatic cut_field_zero();
+    wait_field_line(0, 12, 200);
+    disruption_begin(1'b1);
+    write_register(CONTROL, shadow[CONTROL] | VIDEO_RESET);
+    write_register(CONTROL, shadow[CONTROL] & ~ENABLE);
+  endtask
+
+  task automatic wait_cut_field_end(input string what);
+    logic [15:0] value;
+    real deadline;
+    deadline = $realtime + CUT_END_LINES * LINE_TIME;
+    forever begin
+      read_register(STATUS, value);
+      if ((value & FIELD_ACTIVE) == 16'h0000) break;
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: FIELD_ACTIVE still reads 1 %0.1f us after the cut with no field start, STATUS %h", what,
+                       ($realtime - disruption_start[disruptions - 1]) / 1000.0, value));
+        break;
+      end
+      #5000.0;
+    end
+  endtask
+
+  // No field runs, so the pipeline clock must read 0 in the second half of an input line, away from line entries.
+  task automatic check_pipeline_stopped(input string what);
+    wait_line(source_line + 1, 900);
+    expect_register(STATUS, 16'h0000, 16'hFFFF, what);
+  endtask
+
+  task automatic run_reset_cut();
+    cut_field_zero();
+    write_register(CONTROL, shadow[CONTROL] & ~VIDEO_RESET);
+    fork
+      begin
+        #300.0;
+        disruption_end_now();
+      end
+    join_none
+    wait_cut_field_end("VIDEO_RESET pulse");
+    check_pipeline_stopped("second half of a line after a VIDEO_RESET pulse cut field 0");
+    run_one_bist(16'h0000, "after a VIDEO_RESET pulse cut field 0");
+    write_register(STATUS, EVENTS);
+    expect_register(STATUS, 16'h0000, ~PIPELINE_CLOCK, "BIST_DONE cleared");
+    write_register(CONTROL, shadow[CONTROL] | ENABLE);
+    wait_stream_end();
+    check_shown_after_bist(2, "after a VIDEO_RESET pulse cut field 0");
+  endtask
+
+  // The request follows the fall of FIELD_ACTIVE at once, and the run passes under the held reset.
+  task automatic run_reset_held();
+    cut_field_zero();
+    wait_cut_field_end("VIDEO_RESET held");
+    run_one_bist(16'h0000, "with VIDEO_RESET held after it cut field 0");
+    write_register(STATUS, EVENTS);
+    check_pipeline_stopped("second half of a line after BIST with VIDEO_RESET held");
+    write_register(CONTROL, shadow[CONTROL] & ~VIDEO_RESET);
+    fork
+      begin
+        #300.0;
+        disruption_end_now();
+      end
+    join_none
+    write_register(CONTROL, shadow[CONTROL] | ENABLE);
+    wait_stream_end();
+    check_shown_after_bist(2, "with VIDEO_RESET held after it cut field 0");
+  endtask
+
   // RESET IN TEST MODE
   // In test mode rst_n reaches every flop directly, so a reset while every clock stands still must leave the design
   // as a normal reset does. rst_n rises for a moment first, so that its fall is an edge. The clocks start after the
@@ -1328,6 +1391,7 @@ module einbeck_tb;
 
     shown_fields = 0;
     for (int f = 0; f < fields; f++) begin
+      if (sent_as_blanking(f)) continue;
       if (f >= fields_started) fail($sformatf("field %0d was never sent", f));
       else if (field_disrupted(f)) begin
         if (field_compared[f] > lines) fail($sformatf("field %0d gave %0d output lines, over %0d", f, field_compared[f], lines));
@@ -1340,33 +1404,80 @@ module einbeck_tb;
     $display("%0d output fields, %0d lines compared, %0d cut short, %0d fields shown whole", output_fields, output_lines, cut_lines, shown_fields);
   endtask
 
-  // MAIN
-
-  initial begin
-    real limit;
-    int unsigned crc;
-
-    if (!$value$plusargs("test=%s", test_name)) fail_now("no +test=NAME given");
+  // CASE STATE
+  // Every case of a run starts from the state of power-up, so that one run can hold several cases.
+  task automatic clear_case_state();
     foreach (shadow[i]) shadow[i] = 16'h0000;
+    source_line = -1;
+    source_byte = LINE_BYTES - 1;
+    source_field = -1;
+    source_y = 0;
+    source_v = 1'b1;
+    source_f = 1'b1;
+    enable_state = 1'b0;
+    enable_change_time = -1.0e9;
+    bist_active = 1'b0;
+
+    foreach (history_line[i]) begin
+      history_line[i] = -1;
+      history_v[i] = 1'b1;
+      history_f[i] = 1'b0;
+      history_field[i] = -1;
+      history_y[i] = 0;
+      history_eav[i] = 0;
+      history_sav[i] = 0;
+    end
+    history_cut = 0;
+
+    foreach (field_start[i]) begin
+      field_start[i] = 0.0;
+      field_enabled[i] = 1'b0;
+      field_compared[i] = 0;
+      field_shown_lines[i] = 0;
+      field_cut_lines[i] = 0;
+    end
+    fields_started = 0;
+
+    disruptions = 0;
     foreach (disruption_start[i]) begin
       disruption_start[i] = 0.0;
       disruption_end[i] = 0.0;
       disruption_video[i] = 1'b0;
     end
-    foreach (line_bytes[i]) line_bytes[i] = 8'h00;
-    read_case();
-    $display("test %s: seed %h, %0d lines, %0d fields, %0d candidates", test_name, seed, lines, fields, candidates);
-    check_inputs();
-    crc = 32'hFFFFFFFF;
-    for (int b = 0; b < ACTIVE_BYTES; b++) crc = crc_byte(crc, blank_value(b));
-    blank_crc = ~crc;
 
-    limit = (stream_end() + 60) * LINE_TIME;
+    monitor_on = 1'b0;
+    region = WAIT_CODE;
+    code_step = 0;
+    last_code_valid = 1'b0;
+    delay_valid = 1'b0;
+    last_sav_v = 1'b1;
+    foreach (line_bytes[i]) line_bytes[i] = 8'h00;
+    output_fields = 0;
+    output_lines = 0;
+    cut_lines = 0;
+    blank_errors = 0;
+  endtask
+
+  task automatic watchdog(input int number, input real limit);
+    #(limit);
+    if (number == case_number) fail_now($sformatf("watchdog: test %s still running after %0.3f ms", test_name, limit / 1.0e6));
+  endtask
+
+  // A later case of the run powers the design down first, with the source and the monitor stopped.
+  task automatic run_case(input int number);
+    if (number > 0) begin
+      source_go = 1'b0;
+      monitor_on = 1'b0;
+      rst_n = 1'b0;
+      #1000.0;
+    end
+    case_number = number;
+    clear_case_state();
+    read_case();
+    $display("%t test %s: seed %h, %0d lines, %0d fields, %0d candidates", $realtime, test_name, seed, lines, fields, candidates);
+    check_inputs();
     fork
-      begin
-        #(limit);
-        fail_now($sformatf("watchdog: test %s still running after %0.3f ms", test_name, limit / 1.0e6));
-      end
+      watchdog(number, (stream_end() + 60) * LINE_TIME);
     join_none
 
     // The video stream runs through the reset, except in test=idle, which resets in test mode with the clocks
@@ -1404,12 +1515,42 @@ module einbeck_tb;
       "bist": run_bist();
       "clock_stop": run_clock_stop();
       "stalls": run_interpolated(1'b1);
+      "reset_cut": run_reset_cut();
+      "reset_held": run_reset_held();
       default: fail_now({"unknown test ", test_name});
     endcase
 
     final_checks();
     if (test_name == "idle") check_scan_outputs();
-    if (errors > 0) $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $display("%t test %s ends", $realtime, test_name);
+  endtask
+
+  // MAIN
+  // +test takes one case, or several separated by commas, which run one after the other.
+
+  initial begin
+    string tests;
+    int first;
+    int number;
+    int unsigned crc;
+
+    if (!$value$plusargs("test=%s", tests)) fail_now("no +test=NAME given");
+    crc = 32'hFFFFFFFF;
+    for (int b = 0; b < ACTIVE_BYTES; b++) crc = crc_byte(crc, blank_value(b));
+    blank_crc = ~crc;
+
+    first = 0;
+    number = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        test_name = tests.substr(first, i - 1);
+        run_case(number);
+        first = i + 1;
+        number++;
+      end
+    end
+
+    if (errors > 0) $display("BENCH FAIL: %0d errors in test %s", errors, tests);
     else $display("BENCH PASS");
     $finish;
   end

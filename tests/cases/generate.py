@@ -12,17 +12,21 @@ import pattern  # noqa: E402
 
 HEADER = "// Written by tests/cases/generate.py from the reference model. Do not edit.\n"
 
-ORIGINAL_PREV = (0, 0, pattern.ZERO)
-ORIGINAL_NEXT = (0, 1, pattern.ZERO)
-RANDOM = (1, 0, pattern.RANDOM)
-CONFLICT = (1, 0, pattern.CONFLICT)
-PAN_8 = (1, 0, pattern.PAN_8)
-PAN_64 = (1, 0, pattern.PAN_64)
-EXTREMES = (1, 0, pattern.EXTREMES)
-STALL = (1, 0, pattern.STALL)
+ORIGINAL_PREV = (0, 0, pattern.ZERO, 0)
+ORIGINAL_NEXT = (0, 1, pattern.ZERO, 0)
+RANDOM = (1, 0, pattern.RANDOM, 0)
+CONFLICT = (1, 0, pattern.CONFLICT, 0)
+PAN_8 = (1, 0, pattern.PAN_8, 0)
+PAN_64 = (1, 0, pattern.PAN_64, 0)
+EXTREMES = (1, 0, pattern.EXTREMES, 0)
+STALL = (1, 0, pattern.STALL, 0)
+
+# A field whose lines are all sent with V = 1, so the input sees no field start. It keeps its place in the files and
+# is computed as an original field, which is never compared.
+BLANKING = (0, 0, pattern.ZERO, 1)
 
 # CASES
-# name, FIELD_LINES, fields as (interp, show_next, vector pattern), WEIGHT_SHIFT, own weight table
+# name, FIELD_LINES, fields as (interp, show_next, vector pattern, blanking), WEIGHT_SHIFT, own weight table
 CASES = [
     ("workload", 32, [RANDOM] * 3, 3, True),
     ("passthrough", 32, [ORIGINAL_PREV, ORIGINAL_NEXT, ORIGINAL_PREV], 4, False),
@@ -36,6 +40,8 @@ CASES = [
     ("bist", 16, [RANDOM] * 6, 4, False),
     ("clock_stop", 16, [RANDOM] * 4, 4, False),
     ("stalls", 32, [STALL], 4, False),
+    ("reset_cut", 20, [RANDOM, BLANKING, RANDOM], 4, False),
+    ("reset_held", 20, [RANDOM, BLANKING, RANDOM], 4, False),
 ]
 
 CONTROL = 0x01
@@ -67,7 +73,7 @@ def case_table(name, own_table, candidates):
 
 def case_fields(name, lines, fields, weight_shift, table, candidates):
     seed = zlib.crc32(name.encode())
-    for f, (interp, show_next, code) in enumerate(fields):
+    for f, (interp, show_next, code, _) in enumerate(fields):
         prev_field = pattern.active_field(seed, f, 0, lines)
         next_field = pattern.active_field(seed, f, 1, lines)
         vectors = pattern.field_vectors(seed, f, code, lines)
@@ -82,7 +88,8 @@ def build_case(name, lines, fields, weight_shift, own_table, candidates):
     # CASE DESCRIPTION
     case = hex_lines([seed], 8)
     case += hex_lines([lines, len(fields), candidates], 4)
-    case += hex_lines([(show_next << 5) | (interp << 4) | code for interp, show_next, code in fields], 2)
+    case += hex_lines([(blanking << 6) | (show_next << 5) | (interp << 4) | code
+                       for interp, show_next, code, blanking in fields], 2)
 
     # REGISTER WRITES
     writes = [(FIELD_LINES, lines), (WEIGHT_SHIFT, weight_shift)]

@@ -131,7 +131,7 @@ After a reset of the video domain (``VIDEO_RESET``, clock loss or power-on) einb
 can see a field start. A reset released after the last blanking SAV ahead of a field therefore skips that whole
 field, which is then blanked at the output.
 
-``vid_phase`` is sampled at the SAV of line 0 and holds for that field:
+``vid_phase`` is sampled with the XY byte of the SAV of line 0 and holds for that field:
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +189,9 @@ bytes between timing codes are blanking, ``80 10`` repeated. An output field car
 - ``CONTROL.ENABLE`` was 0 at the SAV of its line 0,
 - the core or video domain was reset, or the video clock was lost, at any time after the SAV of its line 0.
 
-After a video domain reset, ``vid_out`` carries blanking without timing codes until the first input timing code.
-Lines of the 10-line history that precede the reset count as V = 1 and F = 0.
+While the video domain is held in reset, ``vid_out`` holds 0x10. A timing code that is being sent when the reset is
+asserted is cut. After a video domain reset, ``vid_out`` carries blanking without timing codes until the first input
+timing code. Lines of the 10-line history that precede the reset count as V = 1 and F = 0.
 
 A video domain reset in the vertical blanking of the input, while the output still sends the last lines of the field
 before it, drops the rest of that field. The output line in progress is cut, and the field's remaining output lines
@@ -265,7 +266,9 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes, and so do 
      - 0x0000
      - bit 0 ``UNDERFLOW``, bit 1 ``WRITE_DROPPED``, bit 2 ``BIST_REFUSED``, bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``,
        bit 5 ``VIDEO_LOST``; bit 8 ``FIELD_ACTIVE``, bit 9 ``BIST_RUNNING``, bit 10 ``PIPELINE_CLOCK`` and bit 11
-       ``CONTROL_CLOCK`` are read only and not cleared
+       ``CONTROL_CLOCK`` are read only and not cleared. An event in the same cycle as a write of 1 to its bit leaves
+       the bit set. ``VIDEO_LOST`` is set in every cycle while the watchdog holds the reset, so clearing it takes
+       effect only after the watchdog has released.
    * - 0x03
      - ``FIELD_LINES``
      - RW
@@ -285,7 +288,7 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes, and so do 
      - ``BIST_CONTROL``
      - W
      - 0
-     - bit 0 ``START``: writing 1 requests memory BIST
+     - bit 0 ``START``: writing 1 requests memory BIST. The register reads 0.
    * - 0x07
      - ``BIST_RESULT``
      - R
@@ -301,10 +304,13 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes, and so do 
      - RW
      - see below
      - weight class c = (address - 0x10) / 4 holds candidates 4j to 4j+3 in bits 4i+3:4i of register 0x10 + 4c + j,
-       candidate 4j+i
+       candidate 4j+i. Bits of candidates C and above read 0 and ignore writes.
 
-``ENABLE`` lets einbeck process the fields that start while it is 1. Clearing it lets the current field finish. While
-memory BIST runs, ``ENABLE`` acts as 0, so no field starts during a run.
+``ENABLE`` lets einbeck process the fields that start while it is 1. Clearing it lets the current field finish.
+``FIELD_ACTIVE`` is 1 from the start of a field that is processed until its last output line has been produced, which
+is before that line has left the output. A field that ``VIDEO_RESET`` cuts short ends, and ``FIELD_ACTIVE`` falls, once
+the output line in production, if any, has been produced. A field that is not processed leaves ``FIELD_ACTIVE`` at 0.
+While memory BIST runs, ``ENABLE`` acts as 0, so no field starts during a run.
 
 A BIST run starts when the ``START`` write takes effect and lasts 87,088 ``clk_core`` cycles, while ``BIST_RUNNING``
 reads 1. ``BIST_DONE`` is set and ``bist_done`` rises in the next cycle, 87,089 cycles after the start. Both figures
@@ -312,7 +318,8 @@ were measured by a probe in a simulation of the testbench run ``test=bist``, whe
 (87,093 cycles and 3.4 ns) after the 24th rising edge of ``spi_sclk`` of the ``START`` write.
 
 ``CORE_RESET`` and ``VIDEO_RESET`` hold the core or video domain in reset while they are 1. ``irq`` is high while
-``IRQ_ENABLE`` is 1 and any bit 0 to 5 of ``STATUS`` is set. ``bist_done`` follows ``STATUS.BIST_DONE``.
+``IRQ_ENABLE`` is 1 and any bit 0 to 5 of ``STATUS`` is set, and follows one ``clk_core`` cycle after ``STATUS`` or
+``IRQ_ENABLE`` changes. ``bist_done`` follows ``STATUS.BIST_DONE``.
 
 A field that ``VIDEO_RESET`` cuts short stays active, with ``FIELD_ACTIVE`` and ``PIPELINE_CLOCK`` at 1, for as long
 as the reset is held, because the core ends a field only at its last line or at the next field start. A BIST request
@@ -331,7 +338,8 @@ no field is active, no BIST runs and no ``STATUS`` event is being set.
 ``LINE_CYCLES`` counts from the start of production of a line to the last pixel entering the sort network, leaving out
 cycles in which the output buffer was too full to take more. ``FIELD_LINES`` and ``WEIGHT_SHIFT`` are taken at the start
 of each field. The weight table is read for every block, so a write to it takes effect from the next block whose
-weights are looked up.
+weights are looked up. A block's weights are read no earlier than the cycle in which fetch takes the block before it,
+and at most 77 pixels before the block's first pixel is sent.
 
 Each weight is 4 bits. The table resets to the same weights for both fields, by candidate kind and class c:
 
@@ -375,6 +383,8 @@ Concurrent requests
        ``STATUS.WRITE_DROPPED``
    * - a BIST request while ``ENABLE`` is 1 or a field is active
      - refused, ``STATUS.BIST_REFUSED`` is set and nothing else changes
+   * - a BIST request while BIST runs
+     - refused, ``STATUS.BIST_REFUSED`` is set and the run goes on
    * - a BIST request while ``VIDEO_RESET`` is held after it cut a field
      - refused as above, because the cut field stays active until a ``CORE_RESET`` pulse
    * - a field start while BIST runs

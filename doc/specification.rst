@@ -510,7 +510,9 @@ is replayed. The SPI side's toggle, held address and held data are also reset by
 The video clock can stop without warning. A toggle flop on ``vid_clk`` is synchronized into ``core_clk``, and a
 watchdog that sees no edge for 64 core cycles holds the video domain and the core pipeline in reset and sets
 ``STATUS.VIDEO_LOST``. This clears the output buffer and any part of a line left in it. The watchdog releases after 16
-edges, and the output then resumes at the next field as after any reset. The watchdog is off in test mode.
+edges, and the output then resumes at the next field as after any reset. ``VIDEO_LOST`` is set in every cycle while
+the watchdog holds the reset, so clearing it takes effect only after the watchdog has released. The watchdog is off in
+test mode.
 
 Modes
 -----

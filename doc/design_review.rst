@@ -337,15 +337,23 @@ reset, but it ran no synthesis, timing or gate-level simulation and did not chec
        mutant figures) and keeps the earlier ones as those of the RTL before the ECO.
      - the verification note
    * - F-2
-     - With ``ENABLE`` cleared, a ``VIDEO_RESET`` that cuts a field and stays set keeps ``FIELD_ACTIVE`` and
-       ``PIPELINE_CLOCK`` at 1 for as long as it is held, because ``line_store`` ends a field only at its last line or
-       at the next field entry. A BIST ``START`` is then refused (``STATUS`` ``0504``), although the specification
-       says that BIST also runs while a soft reset is held. The integration note's BIST procedure waits for
-       ``FIELD_ACTIVE`` 0 forever, and the pipeline clock keeps running (idle power, not measured).
+     - If ``line_store`` ended a field only at its last line or at the next field entry, a ``VIDEO_RESET`` that cuts a
+       field with ``ENABLE`` cleared would keep ``FIELD_ACTIVE`` and ``PIPELINE_CLOCK`` at 1 while it is held, and
+       after its release until another field starts. A BIST ``START`` would be refused (``STATUS`` ``0504``),
+       although the specification says that BIST also runs while a soft reset is held. The integration note's BIST
+       procedure would wait for ``FIELD_ACTIVE`` 0 forever, and the pipeline clock would run in the idle state.
      - low
-     - Open, because the RTL is frozen for this release. The interface and integration notes ask for a
-       ``CORE_RESET`` pulse before ``START`` in this state. After the pulse ``STATUS`` read ``0000``, ``START`` gave
-       ``0e00`` and the run ended at ``0008`` with no ``BIST_FAIL``, still under ``VIDEO_RESET``. Proposed fix: end
-       ``field_active`` when the input FIFO's read side is reset, or require the pulse.
-     - not covered by a testbench run. Found by a probe outside the testbench, which read ``STATUS`` ``0500`` at
-       589.8 us and 1356.7 us, and ``0504`` after ``START`` at 1359.5 us.
+     - A video-domain reset resets the input FIFO's read side in the core. ``line_store`` then starts no further
+       line of the cut field and ends it once the output line in production, if any, has been produced, and a
+       one-cycle cut signal clears the vector unit's row slot rule. The pipeline clock then stops, and BIST runs
+       with ``VIDEO_RESET`` held or released and no ``CORE_RESET`` pulse. Still open: ``line_store`` sees the cut
+       only while the read side is in reset, so a ``VIDEO_RESET`` pulse that ends before the line in production has
+       been produced leaves the field active until the next field starts. A probe on a copy of the testbench read
+       ``STATUS`` ``0500`` after a pulse of about 4 us in input line 12 of a 16-line interpolated field, and
+       ``0504`` after ``START``. Pulses of 8 and 20 us at the same place gave ``0000``, and ``0e00`` after
+       ``START``.
+     - ``test=reset_cut``: a ``VIDEO_RESET`` pulse cuts an interpolated field, ``ENABLE`` is cleared and blanking
+       lines follow with no field start. ``FIELD_ACTIVE`` must fall and ``PIPELINE_CLOCK`` read 0, BIST must be
+       accepted and pass, and the next field must be shown whole. ``test=reset_held`` does the same with
+       ``VIDEO_RESET`` held, and BIST runs and passes under the held reset with no ``CORE_RESET`` pulse. No run
+       covers a pulse that ends before the line in production has been produced.

@@ -296,9 +296,7 @@ banks one at a time. It needs ``clk_core`` only, so it also runs while ``vid_clk
 video processing is stopped:
 
 #. Write ``CONTROL`` with ``ENABLE`` 0.
-#. Read ``STATUS`` until ``FIELD_ACTIVE`` (bit 8) is 0. If ``VIDEO_RESET`` cut a field and is still held, that field
-   stays active for as long as the reset is held, so set and clear ``CORE_RESET`` first, keeping ``VIDEO_RESET`` at
-   1. Without that pulse the request is refused.
+#. Read ``STATUS`` until ``FIELD_ACTIVE`` (bit 8) is 0. ``VIDEO_RESET`` may stay held meanwhile and through the run.
 #. Write 0x0001 to ``BIST_CONTROL`` (0x06). ``STATUS.BIST_RUNNING`` (bit 9) reads 1 while the test runs.
 #. Wait for ``bist_done`` to rise, or for ``STATUS.BIST_DONE`` (bit 3).
 #. Read ``STATUS`` and ``BIST_RESULT`` (0x07), then clear ``BIST_DONE`` and ``BIST_FAIL`` by writing 1 to them.
@@ -464,5 +462,7 @@ open outside it:
      - closed in release 1.3 (doc/design_review.rst). RV-7 did not remove the cause of the fourth ECO round's port
        clock step, which stays in the flow (runs/release-1.3.rst)
    * - finding F-2
-     - open: a ``VIDEO_RESET`` held after it cut a field refuses BIST until a ``CORE_RESET`` pulse (section Memory
-       BIST gives the sequence)
+     - fixed in the RTL and covered by ``test=reset_cut`` and ``test=reset_held``, except a ``VIDEO_RESET`` pulse
+       that ends before the output line in production has been produced, which still leaves the cut field active
+       until the next field starts (design review, F-2). Release 1.3's layout does not carry the fix, so on that
+       layout a held ``VIDEO_RESET`` needs a ``CORE_RESET`` pulse before ``START``

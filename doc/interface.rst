@@ -321,17 +321,14 @@ were measured by a probe in a simulation of the testbench run ``test=bist``, whe
 ``IRQ_ENABLE`` is 1 and any bit 0 to 5 of ``STATUS`` is set, and follows one ``clk_core`` cycle after ``STATUS`` or
 ``IRQ_ENABLE`` changes. ``bist_done`` follows ``STATUS.BIST_DONE``.
 
-A field that ``VIDEO_RESET`` cuts short stays active, with ``FIELD_ACTIVE`` and ``PIPELINE_CLOCK`` at 1, for as long
-as the reset is held, because the core ends a field only at its last line or at the next field start. A BIST request
-in that state is refused. A ``CORE_RESET`` pulse ends the field, and a request after it runs while ``VIDEO_RESET``
-is still held.
-
 ``PIPELINE_CLOCK`` and ``CONTROL_CLOCK`` show whether the core's two regional clocks run (see the specification,
 section Clock gating). ``PIPELINE_CLOCK`` reads 1 whenever ``FIELD_ACTIVE`` or ``BIST_RUNNING`` reads 1, and 0 while
 no field has started since ``rst_n`` and no BIST runs. Once a field has started, the input sends a line entry at every
-line, which runs the pipeline for a few cycles near the line's start. A read between fields in the second half of
-an input line, once the last output line of the field has left, finds 0. ``CONTROL_CLOCK`` is
-the state of the register clock in the cycle before the read reached the core, since the read itself starts that
+line until the next video domain reset, which runs the pipeline for a few cycles near the line's start. A read between
+fields in the second half of an input line, once the last output line of the field has left, finds 0. After
+``VIDEO_RESET`` has cut a field, ``PIPELINE_CLOCK`` falls a few cycles after ``FIELD_ACTIVE`` and stays 0 until a
+field starts or BIST runs, whether the reset is still held or has been released. ``CONTROL_CLOCK`` is the state of
+the register clock in the cycle before the read reached the core, since the read itself starts that
 clock. It reads 1 while BIST runs. It reads 0 in a read that comes more than 1 us after the previous transfer while
 no field is active, no BIST runs and no ``STATUS`` event is being set.
 
@@ -385,8 +382,9 @@ Concurrent requests
      - refused, ``STATUS.BIST_REFUSED`` is set and nothing else changes
    * - a BIST request while BIST runs
      - refused, ``STATUS.BIST_REFUSED`` is set and the run goes on
-   * - a BIST request while ``VIDEO_RESET`` is held after it cut a field
-     - refused as above, because the cut field stays active until a ``CORE_RESET`` pulse
+   * - a BIST request after ``VIDEO_RESET`` has cut a field
+     - runs once ``FIELD_ACTIVE`` reads 0 and ``ENABLE`` is 0, whether ``VIDEO_RESET`` is still held or has been
+       released
    * - a field start while BIST runs
      - the field is not processed; its output lines are blanking
    * - input FIFO full

@@ -298,8 +298,9 @@ The vectors go into one ``RM_IHPSG13_1P_512x16_c2_bm_bist``. Block row k is stor
 arrives. Row k arrives in input lines 4k + 2 to 4k + 5, and output line y is produced from the end of input line y + 9,
 so row r + 2 starts to arrive only after the last line of row r - 2 is done, and row r + 1 is complete before the first
 line of row r starts. An assertion in ``vector_unit`` fails if a row in use is overwritten. The rows stay in use until
-the last line of the field is done, or until the next field starts, because a field that a video reset cuts short
-never reaches its last line. Vector rows of L / 4 and above are dropped.
+the field ends, which is when its last line is done. A video-domain reset also resets the input FIFO's read side in
+the core and so cuts the field short. ``line_store`` then starts no further line of it, and the field ends, with its
+rows released, once the output line in production, if any, is done. Vector rows of L / 4 and above are dropped.
 
 Clocks
 ------

@@ -343,17 +343,13 @@ reset, but it ran no synthesis, timing or gate-level simulation and did not chec
        although the specification says that BIST also runs while a soft reset is held. The integration note's BIST
        procedure would wait for ``FIELD_ACTIVE`` 0 forever, and the pipeline clock would run in the idle state.
      - low
-     - A video-domain reset resets the input FIFO's read side in the core. ``line_store`` then starts no further
+     - Closed. A video-domain reset resets the input FIFO's read side in the core. ``line_store`` then starts no further
        line of the cut field and ends it once the output line in production, if any, has been produced, and a
        one-cycle cut signal clears the vector unit's row slot rule. The pipeline clock then stops, and BIST runs
-       with ``VIDEO_RESET`` held or released and no ``CORE_RESET`` pulse. Still open: ``line_store`` sees the cut
-       only while the read side is in reset, so a ``VIDEO_RESET`` pulse that ends before the line in production has
-       been produced leaves the field active until the next field starts. A probe on a copy of the testbench read
-       ``STATUS`` ``0500`` after a pulse of about 4 us in input line 12 of a 16-line interpolated field, and
-       ``0504`` after ``START``. Pulses of 8 and 20 us at the same place gave ``0000``, and ``0e00`` after
-       ``START``.
+       with ``VIDEO_RESET`` held or released and no ``CORE_RESET`` pulse. The read side leaves a short reset before
+       the line in production ends, so ``line_store`` holds the cut until then.
      - ``test=reset_cut``: a ``VIDEO_RESET`` pulse cuts an interpolated field, ``ENABLE`` is cleared and blanking
        lines follow with no field start. ``FIELD_ACTIVE`` must fall and ``PIPELINE_CLOCK`` read 0, BIST must be
        accepted and pass, and the next field must be shown whole. ``test=reset_held`` does the same with
-       ``VIDEO_RESET`` held, and BIST runs and passes under the held reset with no ``CORE_RESET`` pulse. No run
-       covers a pulse that ends before the line in production has been produced.
+       ``VIDEO_RESET`` held, and BIST runs and passes under the held reset with no ``CORE_RESET`` pulse. The pulse
+       of ``test=reset_cut`` (about 2 us) ends while output line 2 is in production.

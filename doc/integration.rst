@@ -462,7 +462,6 @@ open outside it:
      - closed in release 1.3 (doc/design_review.rst). RV-7 did not remove the cause of the fourth ECO round's port
        clock step, which stays in the flow (runs/release-1.3.rst)
    * - finding F-2
-     - fixed in the RTL and covered by ``test=reset_cut`` and ``test=reset_held``, except a ``VIDEO_RESET`` pulse
-       that ends before the output line in production has been produced, which still leaves the cut field active
-       until the next field starts (design review, F-2). Release 1.3's layout does not carry the fix, so on that
-       layout a held ``VIDEO_RESET`` needs a ``CORE_RESET`` pulse before ``START``
+     - fixed in the RTL and covered by ``test=reset_cut`` and ``test=reset_held`` (design review, F-2). Release
+       1.3's layout does not carry the fix, so on that layout a held ``VIDEO_RESET`` needs a ``CORE_RESET`` pulse
+       before ``START``

@@ -323,14 +323,15 @@ chains themselves with random data.
 Results
 -------
 
-The twelve cases other than ``test=reset_cut`` and ``test=reset_held`` pass on the RTL with the functional ECO. With
-those twelve alone, ``signoff run signoff/einbeck.toml --only design,bench`` reports:
+All fourteen cases pass on the current RTL (commit 9fa8318). ``signoff run signoff/einbeck.toml --only
+design,bench`` reports:
 
 .. code-block:: text
 
-   PASS bench 17 of 17 items passed, 38 s
+   PASS bench 17 of 17 items passed, 34 s
 
-The twelve runs took those 38 s on a loaded machine, which leaves 2 s of the bench check's allowance of 40 s.
+The twelve runs took 34 s there, and 45 s beside a layout run, against the bench check's hint of 40 s, above which
+gate-level simulation and the mutants take longer.
 
 On the RTL before the ECO ten of the twelve runs pass. ``test=reset_video`` stops at the vector unit's
 ``row_slot_free`` assertion at the first vector write of field 3, input line 2 (the design review, RV-12):
@@ -389,30 +390,12 @@ active until the next field starts:
    7504962870 ERROR: BIST started with VIDEO_RESET held after it cut field 0: register 02 reads 0504, expected 0e00 (mask ffff)
    BENCH FAIL: BIST did not start with VIDEO_RESET held after it cut field 0
 
-On the current RTL ``test=reset_held`` passes. Its BIST run lasts 870,937 ns (87,094 cycles), and field 2 is shown
-whole. ``test=reset_cut`` still fails, with the same four lines as above. A probe outside the testbench shows why. The
-line store ends a cut field when the line in production ends while the input FIFO's read side is still in reset
-(``in_open`` at 0). The active field keeps the pipeline clock running, so the read side leaves reset a few cycles
-after the video domain does, and a pulse that ends before the line does is never seen:
-
-.. list-table::
-   :header-rows: 1
-
-   * - time
-     - event
-   * - 768.16 us
-     - ``line_start`` of output line 2
-   * - 772.69 us
-     - video domain reset, ``in_open`` falls 10 ns later
-   * - 774.84 us
-     - video domain released, ``in_open`` rises at 774.88 us
-   * - 815.66 us
-     - ``line_done`` of output line 2, with ``in_open`` at 1, so ``field_active`` stays 1
-
-No line entry follows, because ``vid_in`` counts no line until a field starts, so the field stays active until the
-entry of field 2. We ran the case by hand with the release delayed by 10, 20, 30, 45 and 60 us. A delay of 10 us
-fails in the same way (``line_done`` at 805.74 us, after the release at 784.77 us), and 20 us or more passes, since
-the line then ends at 786.1 us while the reset is still held.
+On the first version of the fix (commit 1818ff2) ``test=reset_held`` passed and ``test=reset_cut`` failed with the
+same four lines. The line store ended a cut field only if the input FIFO's read side was still in reset when the line
+in production ended, and after the case's pulse of about 2 us the read side had left reset 41 us before that line
+ended. The line store now holds the cut until the line ends, and both cases pass. The BIST runs after the cut last
+870,939 ns (``test=reset_cut``) and 870,937 ns (``test=reset_held``), 87,094 core cycles each, and field 2 is shown
+whole in both.
 
 Longest line and buffer margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

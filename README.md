@@ -91,8 +91,7 @@ What is closed and what is open:
   port registers sit about 1.2 ns before the `vid_clk` mean because most sinks lie below three levels of clock gates.
   Sign-off's clocks check passes with the step and was not shown passing without it. A balance step for `vid_clk` at
   the tree was not tried.
-- Open: finding F-2 is fixed in the RTL but not in release 1.3's layout, and a `VIDEO_RESET` pulse that ends before
-  the output line in production has been produced still leaves the cut field active until the next field starts
+- Open: finding F-2 is fixed in the RTL (`test=reset_cut`, `test=reset_held`) but not in release 1.3's layout
   (design review, F-2).
 - Noted: pass-through standard-cell power rose from 33.6% to 35.5% of full load's, within the budget; the cause was
   not looked into.

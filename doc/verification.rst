@@ -448,7 +448,7 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Coverage is part of the sign-off step in ``scripts/ci_test.sh``, so CI fails when lines or branches drop below 90%.
-The figures below were read on the RTL with the functional ECO and the runs above.
+The figures below were read on the current RTL (commit 9fa8318) and the runs above.
 
 .. list-table::
    :header-rows: 1
@@ -457,10 +457,10 @@ The figures below were read on the RTL with the functional ECO and the runs abov
      - value
      - command
    * - lines
-     - 99.7% (1064 of 1067)
-     - ``signoff run signoff/einbeck.toml --only lock,design,bench,mutants,coverage -j 3``
+     - 99.7% (1077 of 1080)
+     - ``signoff run signoff/einbeck.toml --only lock,design,bench,mutants,coverage -j 8``
    * - branches
-     - 99.2% (484 of 488)
+     - 99.2% (490 of 494)
      - the same run
    * - mutants, all modules
      - 28 of 30 caught, 3 more proved equivalent

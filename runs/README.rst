@@ -265,3 +265,13 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 0
      - 0
      - 915,172 cell area
+   * - `eco-hold-guards <eco-hold-guards.rst>`_
+     - 09ddedd; 3d79c84 build folder
+     - guards of the sixth ECO round on bad inputs, on the fifth round's database: each of the four stopped with its
+       own error, and the good input passed
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - not recorded

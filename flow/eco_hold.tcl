@@ -6,8 +6,8 @@
 # latency step moved gated branches of core_clk. In run signoff-empty its slowest hold after repair read 0.134 ns
 # and sign-off read 0.069 ns, and a rebuild from a clean clone missed by 0.017 ns on a path that the round had left
 # alone. This round reads the slack that sign-off's own extraction, SDC and corners give on the routed database,
-# adds delay cells beside each pin under the margin, sizes up each driver loaded near its capacitance limit there,
-# and reroutes only their nets. No clock net is touched here.
+# adds delay cells beside each pin under the margin, sizes up each driver loaded near its capacitance limit there or
+# driving a pin near its transition limit, and reroutes only their nets. No clock net is touched here.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 read_db $::env(ECO_ODB)
@@ -154,6 +154,66 @@ foreach pin [lsort [dict keys $heavy]] {
   puts [format "Load at %s: %.0f%% of its limit, %s to %s" $pin [expr {100.0 * [dict get $heavy $pin]}] \
     [$master getName] [expr {$bigger eq "NULL" ? "an sg13g2_buf_4 beside it" : [$bigger getName]}]]
   lappend sizing [list $inst $iterm $bigger]
+}
+
+# DRIVERS OF SLOW EDGES
+# flow/eco_hold_timing.tcl also lists every pin whose transition is over 90% of its Liberty limit. The driver of its
+# net is sized up, or buffered, as above. Board-facing pads have their own entry in the sign-off configuration.
+set slew_tables [lsort [glob -nocomplain $::env(HOLD_TIMING)/*.slew]]
+if {[llength $slew_tables] != 9} {
+  error "expected 9 slew tables (3 modes, 3 corners) in $::env(HOLD_TIMING), found [llength $slew_tables]"
+}
+set slow {}
+foreach table $slew_tables {
+  set file [open $table]
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] pin limit slew
+    set ratio [expr {$slew / $limit}]
+    if {![dict exists $slow $pin] || $ratio > [dict get $slow $pin]} {
+      dict set slow $pin $ratio
+    }
+  }
+  close $file
+}
+
+set chosen {}
+foreach entry $sizing {
+  dict set chosen [[lindex $entry 0] getName] 1
+}
+foreach pin [lsort [dict keys $slow]] {
+  set sta_pin [sta::find_pin $pin]
+  if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+    error "no pin $pin in the database"
+  }
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} continue
+  set driver NULL
+  if {[$iterm isOutputSignal]} {
+    set driver $iterm
+  } else {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "slow edge at $pin has no cell driver"
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match PAD* [$master getType]]} {
+    error "slow edge at $pin is driven by [$inst getName]/[[$driver getMTerm] getName], which can't be sized"
+  }
+  if {[[$driver getNet] getSigType] eq "CLOCK"} {
+    error "slow edge at $pin is on a clock net"
+  }
+  if {[dict exists $chosen [$inst getName]]} continue
+  dict set chosen [$inst getName] 1
+  set bigger [next_size $master]
+  puts [format "Slew at %s: %.0f%% of its limit, %s %s to %s" $pin [expr {100.0 * [dict get $slow $pin]}] \
+    [$inst getName] [$master getName] [expr {$bigger eq "NULL" ? "an sg13g2_buf_4 beside it" : [$bigger getName]}]]
+  lappend sizing [list $inst $driver $bigger]
 }
 
 # The incremental global route must start before the first new cell: a net that it did not see created gets no

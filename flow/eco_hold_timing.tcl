@@ -53,6 +53,34 @@ if {$last_heavy} {
   error "the capacitance report of mode $::env(MODE) at $::env(CORNER) ends on a pin over 90% of its limit"
 }
 
+# SLOW EDGES
+# The same check holds each input's transition to its Liberty limit, and a weak driver on a long net can pass its
+# load limit and still miss there: in the first release 1.4 build a sg13g2_buf_1 gave a bank's A_ADDR[8] 0.607 ns
+# against 0.595 at the slow corner. Every pin over 90% of its limit goes to a .slew file beside OUT.
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 3000 -digits 4
+set text [sta::redirect_string_end]
+set slew_out [open [file rootname $::env(OUT)].slew w]
+set listed 0
+set last_slow 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit slew slack]} {
+    continue
+  }
+  incr listed
+  set last_slow [expr {$slew > 0.9 * $limit}]
+  if {$last_slow} {
+    puts $slew_out [format "%s\t%s\t%s" $pin $limit $slew]
+  }
+}
+close $slew_out
+if {$listed == 0} {
+  error "no slew check was reported in mode $::env(MODE) at $::env(CORNER)"
+}
+if {$last_slow} {
+  error "the slew report of mode $::env(MODE) at $::env(CORNER) ends on a pin over 90% of its limit"
+}
+
 # WORST PATHS
 foreach kind {min max} {
   set paths [find_timing_paths -path_delay $kind -sort_by_slack]

@@ -94,9 +94,8 @@ macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.018
 scheme = "synchroniser"
 from = ["u_core.u_out_fmt.u_buffer.rd_gray", "u_core.u_out_fmt.u_buffer.wr_gray",
         "u_core.u_vid_in.u_input_fifo.rd_gray", "u_core.u_vid_in.u_input_fifo.wr_gray",
-        "u_core.u_vid_in.u_vector_fifo.rd_gray", "u_core.u_vid_in.u_vector_fifo.wr_gray",
-        "u_core.u_vid_in.u_vector_fifo.wr_count[3]"]
-reason = "Gray pointers of the three FIFOs; synthesis merged the top bit of the vector FIFO's Gray write pointer into the equal top bit of its binary write count, which keeps the count's name"
+        "u_core.u_vid_in.u_vector_fifo.rd_gray", "u_core.u_vid_in.u_vector_fifo.wr_gray"]
+reason = "Gray pointers of the three FIFOs. Synthesis merges the equal top bits of the vector FIFO's Gray and binary write counts, and in this netlist the merged flop keeps the Gray name"
 
 [[crossing]]
 scheme = "synchroniser"

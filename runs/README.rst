@@ -266,12 +266,13 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 0
      - 915,172 cell area
    * - `eco-hold-guards <eco-hold-guards.rst>`_
-     - 09ddedd; 3d79c84 build folder
-     - guards of the sixth ECO round on bad inputs, on the fifth round's database: each of the four stopped with its
-       own error, and the good input passed
+     - 09ddedd, d06ec7f; 3d79c84 build folder
+     - guards of the sixth ECO round on bad inputs, on the fifth round's database: each of the four load guards and
+       six slew guards stopped with its own error (the missing driver only on an altered copy). The good input
+       passed every guard, and its run with slew tables was stopped in routing
      - not timed
      - not timed
      - not timed
-     - not routed again
+     - not routed to the end
      - not run
      - not recorded

@@ -62,3 +62,25 @@ the same two gate polygons (x 1001.90 to 1002.03 um, y 1131.025 to 1131.445 and 
 Metal3 to TopMetal2, no diode on the net, cumulative ratio 202.22 (Metal3 alone 197.02). The net was not named again
 from the database; the place is the one found above. It stays a weakness within the 220 that the help lets stand.
 
+
+On the chip GDS of release 1.4
+------------------------------
+
+The same strict copy, made again with the help's three edits, on the chip GDS of the release 1.4 build (commit
+d06ec7f, sha256 ``357fb540...94cd92da``), at one thread beside the build's sign-off: 15 min 43 s. 18
+markers on two nets, none on the earlier place, all Ant.b with no diode on the net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate polygons (um)
+     - layers reported
+     - cumulative ratio
+   * - x 1071.53 to 1071.92, y 1104.35 to 1106.82 (two gates)
+     - Metal3 to TopMetal2
+     - 200.5 (Metal3 165.8, Metal2 33.8)
+   * - x 2866.90 to 2867.92, y 798.30 to 800.77 (two gates)
+     - Metal4 to TopMetal2
+     - 200.2 (Metal3 192.5)
+
+The nets were not named from the database. Both stay a weakness within the 220 that the help lets stand.

@@ -7,10 +7,21 @@ field back on the forwarded ``vid_clk_o``, runs its core on a 100 MHz ``clk_core
 by a host over SPI. The ports, budgets and registers are specified in the interface note, and the function in the
 specification. These notes add what is needed to put the chip on a board and into a test program.
 
-The views below come from release 1.3 (commit dd9a62e), whose ``make signoff`` gave SIGNOFF PASS with every own
-check passing and whose release run also gives SIGNOFF PASS (runs/release-1.3.rst). Release 1.2 (commit 77b32d6)
-stays signed off and rebuilds from an empty build folder (runs/rebuild-twice.rst). Releases 1.0 (commit 8dba90c) and
-1.1 (commit a098e28) did not rebuild from a clean clone. What is still open is listed at the end of these notes.
+The views below come from release 1.4 (commit c7310fd), whose ``make signoff`` gave SIGNOFF PASS with every own
+check passing and whose release run also gives SIGNOFF PASS (runs/release-1.4.rst). Release 1.3 (commit dd9a62e)
+stays signed off, without the fix of finding F-2. Release 1.2 (commit 77b32d6) stays signed off and rebuilds from an
+empty build folder (runs/rebuild-twice.rst). Releases 1.0 (commit 8dba90c) and 1.1 (commit a098e28) did not rebuild
+from a clean clone. What is still open is listed at the end of these notes.
+
+Changes since release 1.3
+-------------------------
+
+- Resets (F-2): a field that ``VIDEO_RESET`` cuts ends once the output line in production has been produced.
+  ``FIELD_ACTIVE`` and ``PIPELINE_CLOCK`` then fall, whether the reset is still held or has been released, and a
+  BIST request runs with no ``CORE_RESET`` pulse (section Memory BIST).
+- Timing: setup +0.492 ns and hold +0.060 ns at sign-off (+0.347 and +0.063 ns in release 1.3). The chains hold
+  7,833 scan flops, against 7,829: three new flops in the line store, and the input FIFO's read-side flag, which
+  synthesis removed before because nothing read it.
 
 Changes since release 1.2
 -------------------------
@@ -130,6 +141,11 @@ runs signoff-close and signoff-trim:
   a098e28, the pin list is byte for byte ``doc/pin_list.rst``, and the chain file held 10 chains with all 7,818 scan flops. The timing model sessions report +0.253 and +0.069
   ns at the slow corner, +3.884 and +0.044 ns at typical, and +5.979 and +0.033 ns at fast, which are sign-off's
   setup and hold figures on the same database. The read-back of the LEF, netlist, SPEF and SDC was not repeated.
+- release 1.4: ``make handoff`` wrote all 18 files in 56 s at three threads from the final database at commit
+  c7310fd, the pin list is byte for byte ``doc/pin_list.rst``, and the chain file held 10 chains with all 7,833 scan
+  flops. The timing model sessions, one corner each, report +0.492 and +0.124 ns at the slow corner, +4.325 and
+  +0.097 ns at typical, and +6.385 and +0.060 ns at fast, which are sign-off's setup and hold figures on the same
+  database. The read-back of the LEF, netlist, SPEF and SDC was not repeated on this database.
 - release 1.3: ``make handoff`` wrote all 18 files in 53 s at three threads from the final database at commit
   dd9a62e, the pin list is byte for byte ``doc/pin_list.rst``, and the chain file held 10 chains with all 7,829 scan
   flops. The timing model sessions, one corner each, report +0.347 and +0.145 ns at the slow corner, +4.171 and
@@ -443,7 +459,7 @@ Known limits
 Open items
 ----------
 
-No sign-off check is open: ``signoff/pending`` is empty, and release 1.3 gives SIGNOFF PASS. These items stay
+No sign-off check is open: ``signoff/pending`` is empty, and release 1.4 gives SIGNOFF PASS. These items stay
 open outside it:
 
 .. list-table::
@@ -453,15 +469,14 @@ open outside it:
      - state
    * - one ``make signoff`` from an empty build folder
      - closed by release 1.2 (two builds from empty at two paths, the same result at every stage,
-       runs/rebuild-twice.rst). Release 1.3's build ran from empty through the fifth ECO round at 7ef8f8a and
-       continued at 6d94292, whose inputs to those stages are the same files (runs/release-1.3.rst)
+       runs/rebuild-twice.rst). Release 1.4's build ran from empty through the fifth ECO round at 3d79c84 and
+       continued at d06ec7f, whose inputs to those stages are the same files (runs/release-1.4.rst)
    * - the kit's extra DRC rules
-     - no marker on release 1.3's chip GDS, in ``make signoff`` (88 minutes); a release run over 10,000 cells leaves
-       them out
+     - no marker on release 1.4's chip GDS, in ``make signoff`` (97 minutes); a release run over 10,000 cells leaves them out
    * - review findings RV-2, RV-6, RV-7, RV-8 and RV-12
      - closed in release 1.3 (doc/design_review.rst). RV-7 did not remove the cause of the fourth ECO round's port
-       clock step, which stays in the flow (runs/release-1.3.rst)
+       clock step, which stays in the flow (runs/release-1.4.rst)
    * - finding F-2
-     - fixed in the RTL and covered by ``test=reset_cut`` and ``test=reset_held`` (design review, F-2). Release
+     - closed in release 1.4, covered by ``test=reset_cut`` and ``test=reset_held`` (design review, F-2). Release
        1.3's layout does not carry the fix, so on that layout a held ``VIDEO_RESET`` needs a ``CORE_RESET`` pulse
        before ``START``

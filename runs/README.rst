@@ -276,3 +276,23 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - not routed to the end
      - not run
      - not recorded
+   * - `release-1.4 <release-1.4.rst>`_, first build
+     - 3d79c84
+     - ``make signoff`` at 14 threads from an empty build folder: SIGNOFF FAIL on electrical (an SRAM address pin's
+       transition 0.607 ns against 0.595) and crossings (a stale entry); stopped with 14 other checks passed
+     - +0.499
+     - 0
+     - +0.059 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - `release-1.4 <release-1.4.rst>`_
+     - d06ec7f, c7310fd
+     - the first build's folder continued from the sixth ECO round at d06ec7f: SIGNOFF PASS, 29 checks, every own check; ``make handoff``
+       and ``signoff run --release`` at c7310fd: SIGNOFF PASS, 30 checks, record 16 of 16
+     - +0.492
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0
+     - 916,056 cell area

@@ -7,99 +7,98 @@ motion-compensated candidates, sorted by a pipelined compare-exchange network at
 field in eight 1024x64 SRAMs, four block rows of vectors in a 512x16 SRAM, and sits in a ring of 70 pads. A host
 configures it over SPI.
 
-![chip layout, release 1.3](runs/release-1.3.png)
+![chip layout, release 1.4](runs/release-1.4.png)
 
 ## Status
 
-**Release 1.3 (commit dd9a62e) is signed off.** It is the first functional ECO after release 1.2: review findings
-RV-2, RV-6, RV-7, RV-8 and RV-12 closed in the RTL, the BIST write data registered beside each macro and the BIST
-read-data registers kept through a soft reset (doc/design_review.rst), with release 1.2's flow and two fixes that
-its first build needed. `make signoff THREADS=14 FLOW_THREADS=14 METRICS_THREADS=3 SIGNOFF_THREADS=11` gave
-SIGNOFF PASS, 29 checks, with the kit's extra DRC rules, and every own check passed (runs/release-1.3.rst). `make handoff` and `signoff run signoff/einbeck.toml --release` on dd9a62e gave SIGNOFF PASS, 30 checks,
-record 16 of 16.
+**Release 1.4 (commit c7310fd) is signed off.** It carries the fix of finding F-2: a video-domain reset ends the field
+that it cuts once the output line in production has been produced, so `FIELD_ACTIVE` and the pipeline clock fall and
+memory BIST runs with `VIDEO_RESET` held or released, with no `CORE_RESET` pulse (doc/design_review.rst, F-2). The
+testbench cases `test=reset_cut` and `test=reset_held` failed on release 1.3's RTL and pass on this one. The flow is
+release 1.3's with the sixth ECO round also sizing the drivers of slow edges, and one stale entry taken out of the
+sign-off configuration's crossing list. `make signoff THREADS=14 FLOW_THREADS=14 METRICS_THREADS=3
+SIGNOFF_THREADS=11` gave SIGNOFF PASS, 29 checks, with the kit's extra DRC rules, and every own check passed
+(runs/release-1.4.rst). `make handoff` and `signoff run signoff/einbeck.toml --release` on c7310fd gave SIGNOFF PASS, 30 checks, record 16 of 16.
 The thread count is part of the command: another count gives another database.
 
-How the release build ran, plainly: a first build from an empty build folder at 7ef8f8a failed sign-off's electrical
-check (two buffers at 325.5 and 315.2 fF against 300 fF) and the own check of IR drop with BIST (it chose an unusable
-window since the bist test runs BIST three times). The sixth ECO round now sizes up drivers near their capacitance
-limit (6d94292) and the IR check takes the first BIST run (ad8bef4). The release build continued the first build's
-folder: the stamps, which hash the stages' inputs, kept every stage through the fifth ECO round, and it ran the
-sixth round, the GDS, sign-off and the own checks at 6d94292; the IR check was run again at ad8bef4 on the same
-database. A second build from an empty build folder at 6d94292, in a fresh clone at 14 threads, was started at
-16:06 UTC to compare every stage with the release build: through the third ECO round every result file was the
-same as the first build's (each SPEF apart from its date line); it had not gone further when these figures were
-written.
+How the release build ran, plainly: a first build from an empty build folder at 3d79c84 (02:09 to 04:40 UTC to
+the GDS) failed sign-off's electrical check (a bank's `A_ADDR[8]` at 0.607 ns against 0.595 ns) and its crossings
+check (a crossing entry that the new netlist no longer matched). Commit d06ec7f fixes both. The release build
+continued the first build's folder: the stamps, which hash the stages' inputs, kept every stage through the fifth
+ECO round, and it ran the sixth round, the GDS, sign-off and the own checks at d06ec7f. No `make signoff` from an
+empty build folder at d06ec7f has ended. One was started at 04:50 UTC at nice 19 to compare every stage with the
+release build: through the second ECO round every result file was the same as the first build's (each SPEF apart from its date line); it had not gone further when these figures were written, and the stop ends it.
 
-Changes since release 1.2, as integration sees them (doc/integration.rst):
+Changes since release 1.3, as integration sees them (doc/integration.rst):
 
-- RV-12: every field start clears the vector unit's row state, so a `VIDEO_RESET` in the input's vertical blanking
-  while the core still produces a field no longer lets the next field's first vector write free a row slot (interface note).
-- RV-6: the capture request opens only in interpolated fields' vector lines.
-- RV-7: the `vid_next` and `vid_vec` port registers are plain registers on the root `vid_clk`.
-- RV-2 and RV-8: the output buffer's write-side reset synchronizer runs on the pipeline clock; each scan chain starts
-  at the flop nearest its scan-in pad that no clock gate drives.
-- BIST: the write data is registered beside each bank column and the vector store, a cycle ahead; a run still lasts
-  87,088 core cycles. BIST's read-data registers take `rst_n` alone, so BIST passes with `CORE_RESET` held or
-  `vid_clk_i` stopped.
-- Flow: the sixth ECO round sizes drivers on sign-off's own extraction; `make signoff` runs the kit's extra DRC rules.
+- F-2: a field that `VIDEO_RESET` cuts ends once the output line in production has been produced. `FIELD_ACTIVE`
+  and `PIPELINE_CLOCK` then fall, and BIST runs with `VIDEO_RESET` held or released, so the BIST procedure needs
+  no `CORE_RESET` pulse (interface note, Registers; integration note, Memory BIST).
+- Flow: the sixth ECO round also sizes up the driver of every pin over 90% of its transition limit on sign-off's
+  own extraction.
+- The interface note states ten behaviours at the pins that it left open (weights of absent candidates, when
+  `vid_phase` is sampled, `FIELD_ACTIVE`, `vid_out` in a video reset, a BIST request during BIST, clearing
+  `VIDEO_LOST`, `irq` latency, when a block's weights are read, an event meeting its clear, a read of
+  `BIST_CONTROL`). None of them changed in the RTL.
 
-The figures in the table below come from the release 1.3 build (flow inputs of 6d94292) unless a row names another
+No script or patch of an earlier ECO or metal change is left outside this layout: the six ECO rounds are stages of
+the flow, and all of them ran in the release 1.4 build.
+
+The figures in the table below come from the release 1.4 build (flow inputs of d06ec7f) unless a row names another
 run.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| size | about 31,000 cells, at most 62,000 | 30,848 logic cells, 38,660 with buffers and ties | release 1.3 build, 6d94292 |
-| throughput, workload line | at most 2880 core cycles | 1404 (`bench_line_cycles`, the `FIGURE line_cycles` of `test=workload`, which sign-off records) | release 1.3 build |
-| throughput, slowest interpolated line | at most 2880 core cycles | 1434 in `test=stalls` (`bench_max_line_cycles`; pan 1355); the output buffer holds lines of about 2890 cycles with the stall pattern | signoff-empty, 28b2129; doc/verification.rst |
-| testbench | every run passes | 17 of 17 items pass | release 1.3 build |
-| mutants | 85% of 30, 70% of 20 in control logic | 93.3% and 90.0% caught; the survivors are listed in doc/verification.rst | release 1.3 build |
-| coverage (in CI) | 90% of lines and branches | 99.7% of lines, 99.2% of branches | release 1.3 build |
-| gate-level simulation | every run on the synthesized and final netlists | 24 of 24 pass | release 1.3 build |
-| equivalence, RTL match, structure | proved, clean | pass | release 1.3 build |
-| crossings | listed and structured | 12 of 12 | release 1.3 build |
-| setup, slow corner, func and bist | no negative slack | +0.347 ns (+0.220 ns in release 1.2) | release 1.3 build |
-| hold, every mode | no negative slack | +0.145 ns slow, +0.105 ns typical, +0.063 ns fast | release 1.3 build |
-| clocks | port registers within 3% of the period of the mean (1.2 ns in shift); clock-pin slew at most 150 ps | 27 of 27; worst port register 0.152 ns from the mean, clock-pin slew 102.2 ps | release 1.3 build |
-| slew and capacitance | Liberty's limits | met, 28 of 28 items (the first build missed on two buffers) | release 1.3 build |
-| core_clk latency spread | at most 1.0 ns (specification, clocking) | 0.787 ns (0.884 ns in release 1.2) | `make metrics-clock-latency`, release 1.3 build |
-| routing, antenna, grid, placement, macros | clean | pass | release 1.3 build |
-| DRC with density, LVS | clean | DRC 0 markers with the kit's extra rules, 46 pad exit markers noted and not counted; LVS 25 of 25 items | release 1.3 build |
-| static IR drop, workload | at most 1.6% per core rail | 0.104% VDD, 0.105% VSS | release 1.3 build |
-| power, interpolated workload | reported | 34.5 mW in all | release 1.3 build |
-| idle standard-cell power | at most 15% of full load | 13.1% | `make metrics-power`, release 1.3 build |
-| pass-through standard-cell and core power | at most 45% of full load | 35.5% and 31.3% (33.6% and 29.8% in release 1.2) | `make metrics-power`, release 1.3 build |
-| line-buffer macro enable in pass-through | under 5% of core cycles | 2.81% for the busiest bank | `make metrics-macro-enable`, release 1.3 build |
-| static IR drop with BIST running | at most 1.6% per core rail | 0.220% VDD, 0.192% VSS | `make metrics-ir-bist` at ad8bef4, release 1.3 build |
-| utilization outside macros and halos | 53% at RTL freeze | 52.74% placed; 61.05% in the final database | `make metrics-utilization`, release 1.3 build |
-| flops behind clock gates | at least 90% | 98.24% | `make metrics-clock-gating`, release 1.3 build |
-| reset, four-state | no control output unknown after reset | 0 unknown outputs, 0 unknown registers | `make metrics-reset`, release 1.3 build |
-| well rules on the real SRAM layout | no marker | none | `make drc-wells`, release 1.3 build |
-| scan shift through every chain | all ten chains | 10 of 10 on the final netlist, 256 bits each | `make scan-check`, release 1.3 build |
+| size | about 31,000 cells, at most 62,000 | 30,798 logic cells, 38,662 with buffers and ties | release 1.4 build, d06ec7f |
+| throughput, workload line | at most 2880 core cycles | 1404 (`bench_line_cycles`, the `FIGURE line_cycles` of `test=workload`, which sign-off records) | release 1.4 build |
+| throughput, slowest interpolated line | at most 2880 core cycles | 1434 in `test=stalls` (`bench_max_line_cycles`; pan 1355); the output buffer holds lines of about 2890 cycles with the stall pattern | release 1.4 build; doc/verification.rst |
+| testbench | every run passes | 17 of 17 items pass, 14 cases in 12 runs | release 1.4 build |
+| mutants | 85% of 30, 70% of 20 in control logic | 93.3% and 90.0% caught; the survivors are listed in doc/verification.rst | release 1.4 build |
+| coverage (in CI) | 90% of lines and branches | 99.7% of lines, 99.2% of branches | release 1.4 build |
+| gate-level simulation | every run on the synthesized and final netlists | 24 of 24 pass | release 1.4 build |
+| equivalence, RTL match, structure | proved, clean | pass | release 1.4 build |
+| crossings | listed and structured | 12 of 12 | release 1.4 build |
+| setup, slow corner, func and bist | no negative slack | +0.492 ns (+0.347 ns in release 1.3) | release 1.4 build |
+| hold, every mode | no negative slack | +0.124 ns slow, +0.097 ns typical, +0.060 ns fast | release 1.4 build |
+| clocks | port registers within 3% of the period of the mean (1.2 ns in shift); clock-pin slew at most 150 ps | 27 of 27; worst port register 0.234 ns from the mean, clock-pin slew 136.6 ps | release 1.4 build |
+| slew and capacitance | Liberty's limits | met, 28 of 28 items (the first build missed on one SRAM address pin) | release 1.4 build |
+| core_clk latency spread | at most 1.0 ns (specification, clocking) | 0.887 ns (0.787 ns in release 1.3) | `make metrics-clock-latency`, release 1.4 build |
+| routing, antenna, grid, placement, macros | clean | pass | release 1.4 build |
+| DRC with density, LVS | clean | DRC 0 markers with the kit's extra rules (97 min), 46 pad exit markers noted and not counted; LVS 25 of 25 items | release 1.4 build |
+| static IR drop, workload | at most 1.6% per core rail | 0.098% VDD, 0.127% VSS | release 1.4 build |
+| power, interpolated workload | reported | 34.348 mW in all | release 1.4 build |
+| idle standard-cell power | at most 15% of full load | 13.4% | `make metrics-power`, release 1.4 build |
+| pass-through standard-cell and core power | at most 45% of full load | 35.1% and 31.0% (35.5% and 31.3% in release 1.3) | `make metrics-power`, release 1.4 build |
+| line-buffer macro enable in pass-through | under 5% of core cycles | 2.81% for the busiest bank | `make metrics-macro-enable`, release 1.4 build |
+| static IR drop with BIST running | at most 1.6% per core rail | 0.221% VDD, 0.202% VSS | `make metrics-ir-bist`, release 1.4 build |
+| utilization outside macros and halos | 53% at RTL freeze | 52.82% placed; 61.11% in the final database | `make metrics-utilization`, release 1.4 build |
+| flops behind clock gates | at least 90% | 98.24% | `make metrics-clock-gating`, release 1.4 build |
+| reset, four-state | no control output unknown after reset | 0 unknown outputs, 0 unknown registers | `make metrics-reset`, release 1.4 build |
+| well rules on the real SRAM layout | no marker | none | `make drc-wells`, release 1.4 build |
+| scan shift through every chain | all ten chains | 10 of 10 on the final netlist, 256 bits each | `make scan-check`, release 1.4 build |
 
 What is closed and what is open:
 
-- Closed: release 1.3 (commit dd9a62e): SIGNOFF PASS with no pending row, every own check passing, its hand-off
-  views and release run (runs/release-1.3.rst). Review findings RV-2, RV-6, RV-7, RV-8 and RV-12 and the BIST
-  findings E-1 and E-2, now in a signed-off layout. The BIST write data, release 1.2's worst path (+0.220 ns), has
-  4.98 ns to spare.
-- Closed: release 1.2 (commit 77b32d6) stays signed off and rebuilds: two `make signoff` builds from empty at two
-  paths gave the same result at every stage (runs/rebuild-twice.rst, runs/release-1.2.rst).
-- Open: release 1.3 was not built by one `make signoff` from an empty build folder at its commit in one command
-  (see above). The stages it kept have the same input files at both commits, and release 1.2's builds showed the
-  flow repeats at a fixed thread count, but no build from empty at 6d94292 has ended yet.
-- Open: RV-7 did not remove the cause of the fourth ECO round's port clock step, which still added 80 buffers; the
-  port registers sit about 1.2 ns before the `vid_clk` mean because most sinks lie below three levels of clock gates.
-  Sign-off's clocks check passes with the step and was not shown passing without it. A balance step for `vid_clk` at
-  the tree was not tried.
-- Open: finding F-2 is fixed in the RTL (`test=reset_cut`, `test=reset_held`) but not in release 1.3's layout
-  (design review, F-2).
-- Noted: pass-through standard-cell power rose from 33.6% to 35.5% of full load's, within the budget; the cause was
-  not looked into.
-- Weakness found by a probe: a strict copy of the kit's antenna deck found one net at ratio 202 against 200 on the
-  GDS of runs signoff-trim and signoff-empty (runs/antenna-strict.rst); the sign-off help lets a ratio up to 220
-  stand. It is not a sign-off check and was not run on release 1.2's or 1.3's GDS.
-- CI (`.ci/run`): 10 of 10 steps in 11 min 38 s on a clean clone of 424ea44 with an empty HOME, beside the
-  niced comparison build; the commit after it changes only the README and the release record.
+- Closed: release 1.4 (commit c7310fd): SIGNOFF PASS with no pending row, every own check passing, its hand-off views
+  and release run (runs/release-1.4.rst). Finding F-2 is closed in the RTL and in a signed-off layout, covered by
+  `test=reset_cut` and `test=reset_held`.
+- Closed: release 1.3 (commit dd9a62e) stays signed off, without the fix of F-2. Release 1.2 (commit 77b32d6) stays
+  signed off and rebuilds: two `make signoff` builds from empty at two paths gave the same result at every stage
+  (runs/rebuild-twice.rst, runs/release-1.2.rst).
+- Open: release 1.4 was not built by one `make signoff` from an empty build folder at its commit (see above). The
+  stages it kept have the same input files at both commits, and a build from empty at d06ec7f matched the first
+  build file for file through the second ECO round, but none has ended.
+- Open: RV-7 did not remove the cause of the fourth ECO round's port clock step, which added 86 buffers in release
+  1.4; the port registers sit about 1.2 ns before the `vid_clk` mean because most sinks lie below three levels of
+  clock gates. Sign-off's clocks check passes with the step and was not shown passing without it. A balance step
+  for `vid_clk` at the tree was not tried.
+- Noted: pass-through standard-cell power is 35.1% of full load's (33.6% in release 1.2), within the budget; the
+  cause of the rise since release 1.2 was not looked into.
+- Weakness found by a probe: a strict copy of the kit's antenna deck found two nets at cumulative ratios 200.5 and
+  200.2 against 200 on release 1.4's chip GDS (runs/antenna-strict.rst); the sign-off help lets a ratio up to 220
+  stand. It is not a sign-off check.
+- CI (`.ci/run`): 10 of 10 steps in 34 min 38 s on a clean clone of d06ec7f with an empty HOME, at nice 10 beside
+  the release build's sign-off and the niced comparison build; later commits add records and documents only.
 
 ## Tools
 

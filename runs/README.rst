@@ -296,3 +296,14 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 0
      - 0
      - 916,056 cell area
+   * - `release-1.4 <release-1.4.rst>`_, from empty
+     - c7310fd
+     - ``make signoff`` at 14 threads from an empty build folder, twice: the first matched the release build file for
+       file through the chip GDS and stopped with its machine during drc (27 checks passed); the second reached the
+       chip GDS in 5 h 20 min and was in sign-off (20 checks passed) when this row was written
+     - not read
+     - not read
+     - not read
+     - not read
+     - not ended
+     - not recorded

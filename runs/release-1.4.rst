@@ -199,11 +199,34 @@ one corner each, read +0.492 and +0.124 ns (setup and hold) at the slow corner, 
 
 in 31 min 2 s, with record 16 of 16 against ``runs/signoff.csv`` and drc without the kit's extra rules (30 min).
 
+Build from empty at the release commit
+--------------------------------------
+
+``make signoff THREADS=14 FLOW_THREADS=14 METRICS_THREADS=3 SIGNOFF_THREADS=11`` ran twice in a fresh clone of
+c7310fd, with no local changes, into an empty build folder, as one ``make``.
+
+The first, from 07:39 UTC, reached the chip GDS at 10:14 (2 h 35 min). Its sixth ECO round printed the same two slow
+edges as the release build's and then nothing, and every result file through the chip GDS was the same as the
+release build's by checksum (each SPEF without its date line; the GDS files differ only in the dates that their
+records carry, and KLayout's layout comparison found the chip GDS of both the same in cells, layers and shapes).
+Sign-off had passed 27 checks, with drc still running, when the machine was shut down; its results and logs went with
+it, and it gave no verdict.
+
+The second, on another machine of the same kind, ran from 12:29 UTC. It reached the chip GDS at 17:49 (5 h 20 min;
+the same stages took 2 h 35 min in the first), 146,551,866 bytes as the release build's. Its ECO rounds gave the
+counts of the table above (round 3: 664 and 2 drivers sized by load, 55 clock leaves, 237 hold delay cells in three
+turns), and its sixth round printed the same two slow edges as the release build's, then nothing in its second pass.
+Sign-off began at 17:49, beside the own checks. By 18:01 it had passed 20 checks (lock, design, size, structure,
+placement, antenna, bench, grid, parasitics, electrical, macros, corners, slack, equiv, crossings, coverage,
+exceptions, clocks, constrained and sdc), with rtl, mutants, gate-level simulation, routing, lvs, drc with
+the kit's extra rules, power and ir still running. It had not ended when this record was written.
+
 What the release does not hold
 ------------------------------
 
 - The release build is a continued one. Its stages through the fifth ECO round come from the first build, which
   ran from an empty build folder at 3d79c84, whose inputs to those stages are the same files as d06ec7f's (the
-  stamps kept them). No single ``make signoff`` from an empty build folder at d06ec7f has ended. One was started at 04:50 UTC in a
-  fresh clone at 14 threads and nice 19: through the second ECO round every result file was the same as the first build's (each SPEF apart from its date line); it had not gone further when these figures were written, and the stop ends it.
+  stamps kept them). No single ``make signoff`` from an empty build folder at c7310fd (or d06ec7f) has
+  ended with a verdict: the first stopped with its machine during drc, and the second was in sign-off when this
+  record was written (above).
 - The own checks and sign-off ran on the release build only; the first build's were stopped.

@@ -25,9 +25,11 @@ How the release build ran, plainly: a first build from an empty build folder at 
 the GDS) failed sign-off's electrical check (a bank's `A_ADDR[8]` at 0.607 ns against 0.595 ns) and its crossings
 check (a crossing entry that the new netlist no longer matched). Commit d06ec7f fixes both. The release build
 continued the first build's folder: the stamps, which hash the stages' inputs, kept every stage through the fifth
-ECO round, and it ran the sixth round, the GDS, sign-off and the own checks at d06ec7f. No `make signoff` from an
-empty build folder at d06ec7f has ended. One was started at 04:50 UTC at nice 19 to compare every stage with the
-release build: through the second ECO round every result file was the same as the first build's (each SPEF apart from its date line); it had not gone further when these figures were written, and the stop ends it.
+ECO round, and it ran the sixth round, the GDS, sign-off and the own checks at d06ec7f. Two builds of c7310fd by one `make signoff` from an empty
+build folder, with the same command, have not ended with a verdict: the first reached the chip GDS, the same file
+for file as the release build's through it, and stopped with its machine while drc ran; the second reached the chip
+GDS at 5 h 20 min on a slower machine and was in sign-off when these figures were written (runs/release-1.4.rst,
+Build from empty at the release commit).
 
 Changes since release 1.3, as integration sees them (doc/integration.rst):
 
@@ -85,9 +87,9 @@ What is closed and what is open:
 - Closed: release 1.3 (commit dd9a62e) stays signed off, without the fix of F-2. Release 1.2 (commit 77b32d6) stays
   signed off and rebuilds: two `make signoff` builds from empty at two paths gave the same result at every stage
   (runs/rebuild-twice.rst, runs/release-1.2.rst).
-- Open: release 1.4 was not built by one `make signoff` from an empty build folder at its commit (see above). The
-  stages it kept have the same input files at both commits, and a build from empty at d06ec7f matched the first
-  build file for file through the second ECO round, but none has ended.
+- Open: release 1.4 has not been built to a verdict by one `make signoff` from an empty build folder at its commit
+  (see above). The build from empty at c7310fd on this machine takes about 5 h 20 min to the chip GDS and sign-off
+  after it about two hours more.
 - Open: RV-7 did not remove the cause of the fourth ECO round's port clock step, which added 86 buffers in release
   1.4; the port registers sit about 1.2 ns before the `vid_clk` mean because most sinks lie below three levels of
   clock gates. Sign-off's clocks check passes with the step and was not shown passing without it. A balance step
@@ -97,8 +99,9 @@ What is closed and what is open:
 - Weakness found by a probe: a strict copy of the kit's antenna deck found two nets at cumulative ratios 200.5 and
   200.2 against 200 on release 1.4's chip GDS (runs/antenna-strict.rst); the sign-off help lets a ratio up to 220
   stand. It is not a sign-off check.
-- CI (`.ci/run`): 10 of 10 steps in 34 min 38 s on a clean clone of d06ec7f with an empty HOME, at nice 10 beside
-  the release build's sign-off and the niced comparison build; later commits add records and documents only.
+- CI (`.ci/run`): 10 of 10 steps in 16 min 44 s on a clean clone of dcbf00f with an empty HOME, on a machine
+  without pytest (the run installed it from Debian's packages), at nice 10 beside the build from empty; later commits
+  add records and documents only.
 
 ## Tools
 

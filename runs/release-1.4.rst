@@ -219,7 +219,10 @@ turns), and its sixth round printed the same two slow edges as the release build
 Sign-off began at 17:49, beside the own checks. By 18:01 it had passed 20 checks (lock, design, size, structure,
 placement, antenna, bench, grid, parasitics, electrical, macros, corners, slack, equiv, crossings, coverage,
 exceptions, clocks, constrained and sdc), with rtl, mutants, gate-level simulation, routing, lvs, drc with
-the kit's extra rules, power and ir still running. It had not ended when this record was written.
+the kit's extra rules, power and ir still running. By 20:09 every check but drc had passed (27: the 20 above and routing, power, rtl, ir,
+gatesim, mutants and lvs), and every own check had passed with the figures of the table above; drc with the kit's
+extra rules was still running (its first extra rule deck for 112 min). The build had not ended when this record was
+written, and the stop ends it.
 
 What the release does not hold
 ------------------------------

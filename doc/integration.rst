@@ -469,9 +469,9 @@ open outside it:
      - state
    * - one ``make signoff`` from an empty build folder
      - closed by release 1.2 (two builds from empty at two paths, the same result at every stage,
-       runs/rebuild-twice.rst). Open for release 1.4: its build ran from empty through the fifth ECO round at 3d79c84
-       and continued at d06ec7f, whose inputs to those stages are the same files; no build from empty at c7310fd
-       has yet ended with a verdict (runs/release-1.4.rst, Build from empty at the release commit)
+       runs/rebuild-twice.rst). Closed for release 1.4: a build folder that ``make signoff`` filled from empty at
+       c7310fd gave SIGNOFF PASS with every own check, in two runs of the ``make``, the second keeping every stage by its
+       stamps; no uninterrupted one has ended (runs/release-1.4.rst, Build from empty at the release commit)
    * - the kit's extra DRC rules
      - no marker on release 1.4's chip GDS, in ``make signoff`` (97 minutes); a release run over 10,000 cells leaves them out
    * - review findings RV-2, RV-6, RV-7, RV-8 and RV-12

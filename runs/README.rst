@@ -300,10 +300,11 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - c7310fd
      - ``make signoff`` at 14 threads from an empty build folder, twice: the first matched the release build file for
        file through the chip GDS and stopped with its machine during drc (27 checks passed); the second reached the
-       chip GDS in 5 h 20 min and was in sign-off (20 checks passed) when this row was written
-     - not read
-     - not read
-     - not read
-     - not read
-     - not ended
-     - not recorded
+       chip GDS in 5 h 20 min, was ended during drc, and the same ``make`` on its folder kept every stage and ran
+       sign-off whole: SIGNOFF PASS, 29 checks, every own check
+     - +0.492
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0
+     - 916,056 cell area

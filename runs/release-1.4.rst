@@ -203,7 +203,8 @@ Build from empty at the release commit
 --------------------------------------
 
 ``make signoff THREADS=14 FLOW_THREADS=14 METRICS_THREADS=3 SIGNOFF_THREADS=11`` ran twice in a fresh clone of
-c7310fd, with no local changes, into an empty build folder, as one ``make``.
+c7310fd, with no local changes, into an empty build folder, as one ``make``. The second build's folder was later
+taken to a verdict by the same command (below).
 
 The first, from 07:39 UTC, reached the chip GDS at 10:14 (2 h 35 min). Its sixth ECO round printed the same two slow
 edges as the release build's and then nothing, and every result file through the chip GDS was the same as the
@@ -221,15 +222,38 @@ placement, antenna, bench, grid, parasitics, electrical, macros, corners, slack,
 exceptions, clocks, constrained and sdc), with rtl, mutants, gate-level simulation, routing, lvs, drc with
 the kit's extra rules, power and ir still running. By 20:09 every check but drc had passed (27: the 20 above and routing, power, rtl, ir,
 gatesim, mutants and lvs), and every own check had passed with the figures of the table above; drc with the kit's
-extra rules was still running (its first extra rule deck for 112 min). The build had not ended when this record was
-written, and the stop ends it.
+extra rules was still running (its first extra rule deck for 112 min) when a stop of the machine's runs ended the
+``make``, with no verdict.
+
+The build folder stayed on the machine. From 21:37 UTC the same command ran again in a fresh clone of c7310fd, with
+no local changes, on that folder. Every stage from synthesis to the chip GDS printed ``inputs unchanged`` and was
+kept, since the stamps hash each stage's input files, the thread count and the stage before, so the layout that it
+judged is the one that the build from empty made from 12:29 to 17:49. Sign-off, which empties its own folder first,
+and the own checks ran whole. The ``make`` ended at 00:20 UTC the next day (2 h 43 min; drc was the last check,
+9788 s, most of it in the first of the six extra rule decks):
+
+.. code-block:: none
+
+   SIGNOFF PASS einbeck: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+drc's decks found no marker but the 46 where a bond pad meets its I/O cell (Pad.fR_M2), which the check notes and
+does not count, as on the release build. Every own check passed, with the figures of the table above: reset 0
+unknown outputs and registers, utilization 52.82%, clock gating 98.24%, ``core_clk`` latency spread 0.887 ns, idle
+13.4%, pass-through 35.1% and 31.0%, macro enable 2.81%, IR drop with BIST 0.221% on VDD and 0.202% on VSS, scan
+shift 10 of 10 chains, well rules without a marker (1429 s). The ``runs/signoff.csv`` that it recorded is the
+same file as the one that c7310fd holds. The hand-off views and the release run above were made on the release
+build's database and were not repeated on this one.
 
 What the release does not hold
 ------------------------------
 
 - The release build is a continued one. Its stages through the fifth ECO round come from the first build, which
   ran from an empty build folder at 3d79c84, whose inputs to those stages are the same files as d06ec7f's (the
-  stamps kept them). No single ``make signoff`` from an empty build folder at c7310fd (or d06ec7f) has
-  ended with a verdict: the first stopped with its machine during drc, and the second was in sign-off when this
-  record was written (above).
-- The own checks and sign-off ran on the release build only; the first build's were stopped.
+  stamps kept them).
+- The build from empty at c7310fd that gave SIGNOFF PASS is one build folder made by two runs of the same ``make
+  signoff``: the first, from empty, made every stage to the chip GDS and was ended during drc; the second kept
+  every stage by its stamps and ran sign-off and the own checks whole. No uninterrupted ``make signoff`` from an
+  empty build folder at c7310fd has ended with a verdict. On this machine one takes about 8 h: 5 h 20 min to the
+  chip GDS and 2 h 43 min of sign-off, whose drc with the kit's extra rules is the longest check.
+- The hand-off views and the release run were made on the release build only. Sign-off and the own checks ran on
+  the release build and on the second build from empty; the first build's were stopped.

@@ -25,11 +25,13 @@ How the release build ran, plainly: a first build from an empty build folder at 
 the GDS) failed sign-off's electrical check (a bank's `A_ADDR[8]` at 0.607 ns against 0.595 ns) and its crossings
 check (a crossing entry that the new netlist no longer matched). Commit d06ec7f fixes both. The release build
 continued the first build's folder: the stamps, which hash the stages' inputs, kept every stage through the fifth
-ECO round, and it ran the sixth round, the GDS, sign-off and the own checks at d06ec7f. Two builds of c7310fd by one `make signoff` from an empty
-build folder, with the same command, have not ended with a verdict: the first reached the chip GDS, the same file
-for file as the release build's through it, and stopped with its machine while drc ran; the second reached the chip
-GDS at 5 h 20 min on a slower machine and was in sign-off when these figures were written (runs/release-1.4.rst,
-Build from empty at the release commit).
+ECO round, and it ran the sixth round, the GDS, sign-off and the own checks at d06ec7f. A build of c7310fd from an
+empty build folder, with the same command, then gave SIGNOFF PASS, 29 checks, and every own check passed, with the
+same figures and the same `runs/signoff.csv` as the release build's. It took two runs of the `make` on one folder:
+the first made every stage to the chip GDS (5 h 20 min on a slower machine) and was ended by a stop during drc; the
+second kept every stage by its stamps and ran sign-off and the own checks whole (2 h 43 min). An earlier build from
+empty at c7310fd matched the release build file for file through the chip GDS and stopped with its machine while drc
+ran (runs/release-1.4.rst, Build from empty at the release commit).
 
 Changes since release 1.3, as integration sees them (doc/integration.rst):
 
@@ -87,9 +89,10 @@ What is closed and what is open:
 - Closed: release 1.3 (commit dd9a62e) stays signed off, without the fix of F-2. Release 1.2 (commit 77b32d6) stays
   signed off and rebuilds: two `make signoff` builds from empty at two paths gave the same result at every stage
   (runs/rebuild-twice.rst, runs/release-1.2.rst).
-- Open: release 1.4 has not been built to a verdict by one `make signoff` from an empty build folder at its commit
-  (see above). The build from empty at c7310fd on this machine takes about 5 h 20 min to the chip GDS and sign-off
-  after it about two hours more.
+- Closed: release 1.4 builds from empty: a build folder that `make signoff` filled from empty at c7310fd gave
+  SIGNOFF PASS, 29 checks, and every own check passed (runs/release-1.4.rst). Not shown: one uninterrupted `make
+  signoff` from empty at c7310fd. On this machine it takes about 8 h, and the build that passed was run as two
+  `make` runs on one folder, the second keeping every stage (see above).
 - Open: RV-7 did not remove the cause of the fourth ECO round's port clock step, which added 86 buffers in release
   1.4; the port registers sit about 1.2 ns before the `vid_clk` mean because most sinks lie below three levels of
   clock gates. Sign-off's clocks check passes with the step and was not shown passing without it. A balance step

@@ -102,9 +102,9 @@ What is closed and what is open:
 - Weakness found by a probe: a strict copy of the kit's antenna deck found two nets at cumulative ratios 200.5 and
   200.2 against 200 on release 1.4's chip GDS (runs/antenna-strict.rst); the sign-off help lets a ratio up to 220
   stand. It is not a sign-off check.
-- CI (`.ci/run`): 10 of 10 steps in 16 min 44 s on a clean clone of dcbf00f with an empty HOME, on a machine
-  without pytest (the run installed it from Debian's packages), at nice 10 beside the build from empty; later commits
-  add records and documents only.
+- CI (`.ci/run`): 10 of 10 steps in 17 min 9 s on a clean clone of f1e745f with an empty HOME, at nice 10 on an
+  otherwise idle machine; an earlier run on dcbf00f, on a machine without pytest, installed it from Debian's
+  packages.
 
 ## Tools
 

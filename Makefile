@@ -52,6 +52,7 @@ signoff: gds
 	  $(SUBMAKE) metrics || own=1; \
 	  $(SUBMAKE) scan-check SCAN_ODB=$(FLOW_FINAL_RESULTS)/6_final.odb || own=1; \
 	  $(SUBMAKE) drc-wells || own=1; \
+	  $(SUBMAKE) drc-topmetal2 || own=1; \
 	  exit $$own ) > $(OWN_CHECKS_LOG) 2>&1 & own_pid=$$!; \
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) || status=1; \

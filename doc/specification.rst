@@ -628,11 +628,12 @@ logic towards the east end.
 Power grid
 ----------
 
-Signals use Metal1 to Metal5. The core ring (two 10 um rings on TopMetal1 and TopMetal2) is fed only at the core
-supply pads. TopMetal1 and TopMetal2 straps of 4 um at a 75.6 um pitch cover the core, and the Metal1 rails of the
-rows join TopMetal1. The TopMetal2 straps over the south macro row run the full core width from the west ring to the
-east ring. Metal5 straps of 2 um at a 40 um pitch cross each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
-``VSS!``) and join TopMetal1 above.
+Signals use Metal1 to Metal5. The core ring (two 10 um rings on TopMetal1 and TopMetal2, 5 um apart, since the kit
+asks for 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um: rule TM2.bR, the kit's layout
+rules, section 5.25 TopMetal2) is fed only at the core supply pads. TopMetal1 and TopMetal2 straps of 4 um at a 75.6
+um pitch cover the core, and the Metal1 rails of the rows join TopMetal1. The TopMetal2 straps over the south macro
+row run the full core width from the west ring to the east ring. Metal5 straps of 2 um at a 40 um pitch cross each
+SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join TopMetal1 above.
 
 The static IR budget is 2% of the supply on each core rail at 1.25 times the interpolated workload's power, which is
 1.6% at the workload's own power. The drop is judged with the supply fed only at the pads. The largest drop is expected

@@ -25,7 +25,7 @@ EAST = ["VSS", "VDD", "VSS", "VDD", "spi_sclk", "spi_cs_n", "spi_mosi", "spi_mis
 NORTH = ["VDD", "VSS", "IOVDD", "IOVSS", "VDD", "VSS", "IOVSS", "IOVDD"]
 
 # CORE
-# The core ring (two 10 um rings 2 um apart, 4.5 um off the core) sits between the pads and the core, so the core
+# The core ring (two 10 um rings 5 um apart, 4.5 um off the core) sits between the pads and the core, so the core
 # starts 35 um inside the pad row: 355 um from the die edge, about 3330 um wide. Its edges snap to the
 # site (0.48 um) and row (3.78 um) grid.
 CORE_MARGIN = 35.0

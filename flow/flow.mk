@@ -246,3 +246,25 @@ drc-wells-fails: gds
 	@grep -q "^FAIL wells: [0-9]* well markers" $(FLOW_ABS)/wells_bad.log \
 		|| { cat $(FLOW_ABS)/wells_bad.log; echo "the well check failed for another reason"; exit 1; }
 	@echo "the well check fails on floating SRAM wells, as it should"
+
+# WIDE-LINE SPACE ON TOPMETAL2
+# The kit's deck writes TM2.bR in a form that finds no marker, so sign-off's drc does not report it; the rule is
+# measured here on the chip GDS (scripts/topmetal2_drc.py).
+TOPMETAL2_DRC = $(PYTHON_EXE) scripts/topmetal2_drc.py
+
+.PHONY: drc-topmetal2 drc-topmetal2-cases
+
+drc-topmetal2: gds
+	$(TOPMETAL2_DRC) --gds $(CHIP_GDS)
+
+# Two 10 um lines 2 um apart, as the core rings stood in release 1.4, and a wide line beside a narrow one must give
+# two markers; the same lines 5 um apart, narrow lines and a short run must give none.
+drc-topmetal2-cases:
+	@mkdir -p $(FLOW_ABS)
+	@! $(TOPMETAL2_DRC) --case tests/cases/topmetal2_bad.json > $(FLOW_ABS)/topmetal2_bad.log 2>&1 \
+		|| { cat $(FLOW_ABS)/topmetal2_bad.log; echo "the TopMetal2 check passed lines 2 um apart"; exit 1; }
+	@grep -q "^FAIL topmetal2: 2 markers of TM2.bR" $(FLOW_ABS)/topmetal2_bad.log \
+		|| { cat $(FLOW_ABS)/topmetal2_bad.log; echo "the TopMetal2 check failed otherwise than with 2 markers"; exit 1; }
+	@cat $(FLOW_ABS)/topmetal2_bad.log
+	$(TOPMETAL2_DRC) --case tests/cases/topmetal2_good.json
+	@echo "the TopMetal2 check fails on the bad case with its two markers and passes the good one, as it should"

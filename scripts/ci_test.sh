@@ -42,6 +42,7 @@ flow_pid=$!
 # MODEL AND TESTBENCH
 step model python3 -m pytest -q tests
 step macro-power-bad-input make metrics-macro-power-fails METRICS_BUILD=build/ci/metrics
+step topmetal2-cases make drc-topmetal2-cases
 step signoff-function signoff run signoff/einbeck.toml --only lock,design,bench,mutants,coverage \
   -j "$THREADS_SIGNOFF" --out build/signoff/ci-function
 
@@ -49,8 +50,8 @@ wait "$flow_pid"
 
 passed=$(grep -c '^PASS' "$LOGS/results")
 failed=$(grep -c '^FAIL' "$LOGS/results")
-if [ "$passed" -ne 10 ] && [ "$failed" -eq 0 ]; then
-  echo "FAIL ci: only $passed of 10 steps reported"
+if [ "$passed" -ne 11 ] && [ "$failed" -eq 0 ]; then
+  echo "FAIL ci: only $passed of 11 steps reported"
   failed=1
 fi
 grep '^FAIL' "$LOGS/results" | sed 's/^/failed: /'

@@ -7,11 +7,23 @@ field back on the forwarded ``vid_clk_o``, runs its core on a 100 MHz ``clk_core
 by a host over SPI. The ports, budgets and registers are specified in the interface note, and the function in the
 specification. These notes add what is needed to put the chip on a board and into a test program.
 
-The views below come from release 1.4 (commit c7310fd), whose ``make signoff`` gave SIGNOFF PASS with every own
-check passing and whose release run also gives SIGNOFF PASS (runs/release-1.4.rst). Release 1.3 (commit dd9a62e)
-stays signed off, without the fix of finding F-2. Release 1.2 (commit 77b32d6) stays signed off and rebuilds from an
-empty build folder (runs/rebuild-twice.rst). Releases 1.0 (commit 8dba90c) and 1.1 (commit a098e28) did not rebuild
-from a clean clone. What is still open is listed at the end of these notes.
+The views below come from release 1.5's build (flow inputs of commit 2a6512f), which has no sign-off verdict yet:
+its ``make signoff`` had passed 27 checks with none failed, and every own check, while drc with the kit's extra
+rules still ran (runs/release-1.5.rst). Release 1.5 is release 1.4 with the core rings 5 um apart. Release 1.4
+(commit c7310fd) is the last signed-off release, and its layout breaks the kit's TopMetal2 wide-line space twice
+(TM2.bR; README, Known issues), as does every earlier layout. Release 1.3 (commit dd9a62e) does not carry the fix of
+finding F-2. Release 1.2 (commit 77b32d6) rebuilds from an empty build folder (runs/rebuild-twice.rst). Releases 1.0
+(commit 8dba90c) and 1.1 (commit a098e28) did not rebuild from a clean clone. What is still open is listed at the
+end of these notes.
+
+Changes since release 1.4
+-------------------------
+
+- Power grid: the two 10 um core rings stand 5 um apart on TopMetal1 and TopMetal2 (2 um before), as the kit's
+  rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a run of more than 50 um. The outer ring lies 3 um
+  further out, still inside the pad rows. Pins, pads, timing at the pins and registers are unchanged.
+- A chip-level check of TM2.bR, ``make drc-topmetal2``, runs with the other own checks, since sign-off's drc does not
+  report the rule (runs/topmetal2-wide.rst).
 
 Changes since release 1.3
 -------------------------
@@ -141,6 +153,10 @@ runs signoff-close and signoff-trim:
   a098e28, the pin list is byte for byte ``doc/pin_list.rst``, and the chain file held 10 chains with all 7,818 scan flops. The timing model sessions report +0.253 and +0.069
   ns at the slow corner, +3.884 and +0.044 ns at typical, and +5.979 and +0.033 ns at fast, which are sign-off's
   setup and hold figures on the same database. The read-back of the LEF, netlist, SPEF and SDC was not repeated.
+- release 1.5: ``make handoff THREADS=3`` wrote all 18 files in 69 s from the final database of the release build,
+  in a clean checkout of 2a6512f, whose flow and hand-off inputs the release keeps. The pin list is byte for byte
+  ``doc/pin_list.rst``, and the chain file holds 10 chains with all 7,833 scan flops. The timing model sessions'
+  figures were not read, and the read-back of the LEF, netlist, SPEF and SDC was not repeated on this database.
 - release 1.4: ``make handoff`` wrote all 18 files in 56 s at three threads from the final database at commit
   c7310fd, the pin list is byte for byte ``doc/pin_list.rst``, and the chain file held 10 chains with all 7,833 scan
   flops. The timing model sessions, one corner each, report +0.492 and +0.124 ns at the slow corner, +4.325 and
@@ -459,8 +475,8 @@ Known limits
 Open items
 ----------
 
-No sign-off check is open: ``signoff/pending`` is empty, and release 1.4 gives SIGNOFF PASS. These items stay
-open outside it:
+``signoff/pending`` is empty. Release 1.4 gives SIGNOFF PASS; release 1.5 has no verdict yet. These items stay
+open outside sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +490,12 @@ open outside it:
        stamps; no uninterrupted one has ended (runs/release-1.4.rst, Build from empty at the release commit)
    * - the kit's extra DRC rules
      - no marker on release 1.4's chip GDS, in ``make signoff`` (97 minutes); a release run over 10,000 cells leaves them out
+   * - release 1.5's verdict
+     - open: drc with the kit's extra rules had not ended on release 1.5's build; its other 27 checks and every own
+       check passed, and its uninterrupted build from empty had not reached the chip GDS (runs/release-1.5.rst)
+   * - TM2.bR, the kit's TopMetal2 wide-line space
+     - broken twice on release 1.4's layout and on every earlier one (core rings 2 um apart); sign-off's drc does not
+       report it. No marker on release 1.5's chip GDS (``make drc-topmetal2``; runs/topmetal2-wide.rst)
    * - review findings RV-2, RV-6, RV-7, RV-8 and RV-12
      - closed in release 1.3 (doc/design_review.rst). RV-7 did not remove the cause of the fourth ECO round's port
        clock step, which stays in the flow (runs/release-1.4.rst)

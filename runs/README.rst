@@ -308,3 +308,24 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - 0
      - 0
      - 916,056 cell area
+   * - `topmetal2-wide <topmetal2-wide.rst>`_
+     - 2a6512f
+     - the kit's TM2.bR on the floorplan with the core rings 2 um apart (2 markers, at the places reported on release
+       1.4) and 5 um apart (none); the kit's deck finds none in either
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - TM2.bR only
+     - not recorded
+   * - `release-1.5 <release-1.5.rst>`_
+     - 2a6512f
+     - one build folder filled from empty by ``make floorplan``, ``make gds`` and ``make signoff`` at 14 threads: 27
+       checks passed, none failed, every own check passed (TM2.bR none), drc with the kit's extra rules still running;
+       no verdict. An uninterrupted build from empty beside it matched through global route and was in its ECO rounds
+     - not read
+     - not read
+     - not read
+     - not read
+     - running
+     - not recorded

@@ -11,29 +11,33 @@ configures it over SPI.
 
 ## Status
 
-**Release 1.4 (commit c7310fd) is signed off.** It carries the fix of finding F-2: a video-domain reset ends the field
-that it cuts once the output line in production has been produced, so `FIELD_ACTIVE` and the pipeline clock fall and
-memory BIST runs with `VIDEO_RESET` held or released, with no `CORE_RESET` pulse (doc/design_review.rst, F-2). The
-testbench cases `test=reset_cut` and `test=reset_held` failed on release 1.3's RTL and pass on this one. The flow is
-release 1.3's with the sixth ECO round also sizing the drivers of slow edges, and one stale entry taken out of the
-sign-off configuration's crossing list. `make signoff THREADS=14 FLOW_THREADS=14 METRICS_THREADS=3
-SIGNOFF_THREADS=11` gave SIGNOFF PASS, 29 checks, with the kit's extra DRC rules, and every own check passed
-(runs/release-1.4.rst). `make handoff` and `signoff run signoff/einbeck.toml --release` on c7310fd gave SIGNOFF PASS, 30 checks, record 16 of 16.
+**Release 1.4 (commit c7310fd) is the last signed-off release; release 1.5 is built and in sign-off.** Release 1.5 is
+release 1.4 with the two core rings 5 um apart instead of 2 um (commit 2a6512f). Release 1.4's rings break the kit's
+TopMetal2 wide-line space TM2.bR twice, which sign-off's drc does not report (see Known issues). The RTL, constraints
+and every other flow input of release 1.5 are release 1.4's. On its build, `make signoff THREADS=14 FLOW_THREADS=14
+METRICS_THREADS=3 SIGNOFF_THREADS=11` had passed 27 checks by 05:57 UTC, with none failed and drc with the kit's extra
+rules still running, and every own check passed, the new TopMetal2 check among them. Release 1.5 has no verdict yet
+(runs/release-1.5.rst). `make handoff` ran on its build; `signoff run --release` did not.
 The thread count is part of the command: another count gives another database.
 
-How the release build ran, plainly: a first build from an empty build folder at 3d79c84 (02:09 to 04:40 UTC to
-the GDS) failed sign-off's electrical check (a bank's `A_ADDR[8]` at 0.607 ns against 0.595 ns) and its crossings
-check (a crossing entry that the new netlist no longer matched). Commit d06ec7f fixes both. The release build
-continued the first build's folder: the stamps, which hash the stages' inputs, kept every stage through the fifth
-ECO round, and it ran the sixth round, the GDS, sign-off and the own checks at d06ec7f. A build of c7310fd from an
-empty build folder, with the same command, then gave SIGNOFF PASS, 29 checks, and every own check passed, with the
-same figures and the same `runs/signoff.csv` as the release build's. It took two runs of the `make` on one folder:
-the first made every stage to the chip GDS (5 h 20 min on a slower machine) and was ended by a stop during drc; the
-second kept every stage by its stamps and ran sign-off and the own checks whole (2 h 43 min). An earlier build from
-empty at c7310fd matched the release build file for file through the chip GDS and stopped with its machine while drc
-ran (runs/release-1.4.rst, Build from empty at the release commit).
+How release 1.5's build ran, plainly: one build folder, empty at the start, filled by three `make` runs in one
+checkout whose flow inputs are those of commit 2a6512f: `make floorplan`, `make gds` (00:35 to 03:49 UTC, to the chip
+GDS) and `make signoff`, which kept every stage by its stamps and ran sign-off and the own checks. An uninterrupted
+`make signoff` from an empty build folder in a fresh clone of 2a6512f, started at 02:08 UTC, had made the same
+synthesis, floorplan, placement, clock tree and global route by checksum and was in its ECO rounds.
 
-Changes since release 1.3, as integration sees them (doc/integration.rst):
+Release 1.4 (commit c7310fd) was signed off by the same command and carries the fix of finding F-2 (a video-domain
+reset ends the field that it cuts once the output line in production has been produced; doc/design_review.rst,
+F-2). Its layout carries the two TM2.bR markers (Known issues).
+
+Release 1.5's changes since release 1.4, as integration sees them (doc/integration.rst):
+
+- The core rings stand 5 um apart on TopMetal1 and TopMetal2; the outer ring lies 3 um further out. Pins, timing at
+  the pins and the pad ring are unchanged.
+- A new own check, `make drc-topmetal2`, measures TM2.bR on the chip GDS; it runs in `make signoff`, and its case
+  test runs in CI.
+
+Release 1.4's changes since release 1.3, as integration sees them (doc/integration.rst):
 
 - F-2: a field that `VIDEO_RESET` cuts ends once the output line in production has been produced. `FIELD_ACTIVE`
   and `PIPELINE_CLOCK` then fall, and BIST runs with `VIDEO_RESET` held or released, so the BIST procedure needs
@@ -46,7 +50,7 @@ Changes since release 1.3, as integration sees them (doc/integration.rst):
   `BIST_CONTROL`). None of them changed in the RTL.
 
 No script or patch of an earlier ECO or metal change is left outside this layout: the six ECO rounds are stages of
-the flow, and all of them ran in the release 1.4 build.
+the flow, and all of them ran in the release 1.4 build and in release 1.5's.
 
 The figures in the table below come from the release 1.4 build (flow inputs of d06ec7f) unless a row names another
 run.
@@ -83,16 +87,19 @@ run.
 
 What is closed and what is open:
 
+- Open: release 1.5 (flow inputs of 2a6512f) has no sign-off verdict: drc with the kit's extra rules was still
+  running when this was written; every other check that had ended passed, and so did every own check
+  (runs/release-1.5.rst). Its uninterrupted build from empty had not reached the chip GDS.
 - Closed: release 1.4 (commit c7310fd): SIGNOFF PASS with no pending row, every own check passing, its hand-off views
   and release run (runs/release-1.4.rst). Finding F-2 is closed in the RTL and in a signed-off layout, covered by
-  `test=reset_cut` and `test=reset_held`.
+  `test=reset_cut` and `test=reset_held`. Its layout breaks TM2.bR twice (Known issues), which sign-off does not
+  show.
 - Closed: release 1.3 (commit dd9a62e) stays signed off, without the fix of F-2. Release 1.2 (commit 77b32d6) stays
   signed off and rebuilds: two `make signoff` builds from empty at two paths gave the same result at every stage
-  (runs/rebuild-twice.rst, runs/release-1.2.rst).
+  (runs/rebuild-twice.rst, runs/release-1.2.rst). Both layouts have the core rings 2 um apart.
 - Closed: release 1.4 builds from empty: a build folder that `make signoff` filled from empty at c7310fd gave
-  SIGNOFF PASS, 29 checks, and every own check passed (runs/release-1.4.rst). Not shown: one uninterrupted `make
-  signoff` from empty at c7310fd. On this machine it takes about 8 h, and the build that passed was run as two
-  `make` runs on one folder, the second keeping every stage (see above).
+  SIGNOFF PASS, 29 checks, and every own check passed (runs/release-1.4.rst), in two `make` runs on one folder, the
+  second keeping every stage.
 - Open: RV-7 did not remove the cause of the fourth ECO round's port clock step, which added 86 buffers in release
   1.4; the port registers sit about 1.2 ns before the `vid_clk` mean because most sinks lie below three levels of
   clock gates. Sign-off's clocks check passes with the step and was not shown passing without it. A balance step
@@ -105,6 +112,18 @@ What is closed and what is open:
 - CI (`.ci/run`): 10 of 10 steps in 17 min 9 s on a clean clone of f1e745f with an empty HOME, at nice 10 on an
   otherwise idle machine; an earlier run on dcbf00f, on a machine without pytest, installed it from Debian's
   packages.
+
+## Known issues
+
+Misses against the kit's rules or the project's own limits that sign-off does not show:
+
+- `einbeck:drc:rule/TM2.bR`, 'Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um, is 5.0
+  um': 2 markers on release 1.4's layout (commit c7310fd), at (2019.84, 339.82) and (2019.84, 1508.60), the middles
+  of the south and north pairs of core rings, 10 um wide and 2 um apart over 3358.28 um. Every release before 1.5
+  has the rings 2 um apart. Sign-off's drc runs the kit's deck, whose form of the rule finds no marker when the
+  wide line is itself on TopMetal2 (runs/topmetal2-wide.rst), so it passed those layouts. Fixed in release 1.5 (no
+  marker on its chip GDS, `make drc-topmetal2`). Release 1.4's chip GDS was not checked again on this machine; the
+  two markers were found on a floorplan built with the old spacing, at the places reported.
 
 ## Tools
 
@@ -119,12 +138,13 @@ The project needs these tools on the machine, as they are installed here:
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command that CI runs: model tests, testbench with mutants and coverage, flow through placement, early sign-off, floorplan and scan checks |
+| `make test` | the test command that CI runs: model tests, testbench with mutants and coverage, flow through placement, early sign-off, floorplan and scan checks, the TopMetal2 check's cases |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make bench` | the testbench runs through `signoff` |
 | `make place` | synthesis, floorplan with the pad ring and power grid, placement; each stage reruns only when its inputs change |
 | `make gds` | the flow on to the clock tree, routing, six ECO rounds on the routed database (placement estimates; extracted parasitics; sizing by load and hold delay beside the late pins; each corner's extraction with sign-off's spread and the video port register clocks; all three corners on the routed wires with the scan chain ends' clocks and the `core_clk` latency spread; hold to 0.05 ns and drivers under 90% of their capacitance limit on sign-off's own extraction, each mode and corner) and the chip GDS with seal ring and fill |
-| `make signoff` | `make gds`, then `signoff run` over every check with `--record` and, beside it, the own checks (`make metrics`), the scan shift and the well rules on the real SRAM layout (`make drc-wells`) on the final database, their lines printed at the end |
+| `make signoff` | `make gds`, then `signoff run` over every check with `--record` and, beside it, the own checks (`make metrics`), the scan shift, the well rules on the real SRAM layout (`make drc-wells`) and the TopMetal2 wide-line space (`make drc-topmetal2`) on the final database, their lines printed at the end |
+| `make drc-topmetal2` | the kit's rule TM2.bR, which sign-off's drc does not report, measured on the chip GDS; `make drc-topmetal2-cases` shows it failing on a bad case (a CI step) |
 | `make metrics` | the own checks: four-state reset, utilization, clock gating, `core_clk` latency spread, power of the three workloads, macro enable duty, IR drop with BIST |
 | `make report-delay-cells` | a report, not a check: the delay cells of the final database (or `DELAY_ODB`) by the input that each delays |
 | `make handoff` | the hand-off views from the final database into `build/handoff/`: chip GDS, LEF, netlists, SPEF and Liberty for each corner, each mode's SDC, pin list and chain file (doc/integration.rst) |

@@ -10,6 +10,9 @@ the constraints and every other flow input are release 1.4's. Commit 2a6512f als
 drc-topmetal2`` to ``make signoff`` and its cases to CI. The release commit will add to 2a6512f the
 ``runs/signoff.csv`` that the release build writes at its verdict, and documents.
 
+.. image:: release-1.5.png
+   :alt: chip layout of release 1.5's build, fill left out (scripts/layout_picture.py on the chip GDS)
+
 The release build
 -----------------
 

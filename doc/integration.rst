@@ -7,10 +7,9 @@ field back on the forwarded ``vid_clk_o``, runs its core on a 100 MHz ``clk_core
 by a host over SPI. The ports, budgets and registers are specified in the interface note, and the function in the
 specification. These notes add what is needed to put the chip on a board and into a test program.
 
-The views below come from release 1.5's build (flow inputs of commit 2a6512f), which has no sign-off verdict yet:
-its ``make signoff`` had passed 27 checks with none failed, and every own check, while drc with the kit's extra
-rules still ran (runs/release-1.5.rst). Release 1.5 is release 1.4 with the core rings 5 um apart. Release 1.4
-(commit c7310fd) is the last signed-off release, and its layout breaks the kit's TopMetal2 wide-line space twice
+The views below come from release 1.5 (flow inputs of commit 2a6512f), whose ``make signoff`` gave SIGNOFF PASS,
+29 checks, with every own check passing (runs/release-1.5.rst). Release 1.5 is release 1.4 with the core rings 5 um apart. Release 1.4
+(commit c7310fd) was signed off, but its layout breaks the kit's TopMetal2 wide-line space twice
 (TM2.bR; README, Known issues), as does every earlier layout. Release 1.3 (commit dd9a62e) does not carry the fix of
 finding F-2. Release 1.2 (commit 77b32d6) rebuilds from an empty build folder (runs/rebuild-twice.rst). Releases 1.0
 (commit 8dba90c) and 1.1 (commit a098e28) did not rebuild from a clean clone. What is still open is listed at the
@@ -475,7 +474,7 @@ Known limits
 Open items
 ----------
 
-``signoff/pending`` is empty. Release 1.4 gives SIGNOFF PASS; release 1.5 has no verdict yet. These items stay
+``signoff/pending`` is empty, and release 1.5 gives SIGNOFF PASS. These items stay
 open outside sign-off:
 
 .. list-table::
@@ -490,9 +489,9 @@ open outside sign-off:
        stamps; no uninterrupted one has ended (runs/release-1.4.rst, Build from empty at the release commit)
    * - the kit's extra DRC rules
      - no marker on release 1.4's chip GDS, in ``make signoff`` (97 minutes); a release run over 10,000 cells leaves them out
-   * - release 1.5's verdict
-     - open: drc with the kit's extra rules had not ended on release 1.5's build; its other 27 checks and every own
-       check passed, and its uninterrupted build from empty had not reached the chip GDS (runs/release-1.5.rst)
+   * - release 1.5's release run
+     - ``signoff run --release`` was not run on release 1.5, and its uninterrupted build from empty had no verdict
+       (runs/release-1.5.rst)
    * - TM2.bR, the kit's TopMetal2 wide-line space
      - broken twice on release 1.4's layout and on every earlier one (core rings 2 um apart); sign-off's drc does not
        report it. No marker on release 1.5's chip GDS (``make drc-topmetal2``; runs/topmetal2-wide.rst)

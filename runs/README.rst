@@ -320,12 +320,11 @@ slow corner (setup) and, for hold, at the corner named. Each run has a record be
      - not recorded
    * - `release-1.5 <release-1.5.rst>`_
      - 2a6512f
-     - one build folder filled from empty by ``make floorplan``, ``make gds`` and ``make signoff`` at 14 threads: 27
-       checks passed, none failed, every own check passed (TM2.bR none), drc with the kit's extra rules still running;
-       no verdict. An uninterrupted build from empty beside it matched through global route and was in its ECO rounds
+     - one build folder filled from empty by ``make floorplan``, ``make gds`` and ``make signoff`` at 14 threads:
+       SIGNOFF PASS, 29 checks, drc with the kit's extra rules 8223 s, every own check (TM2.bR none)
+     - +0.749
      - not read
+     - +0.057
      - not read
-     - not read
-     - not read
-     - running
-     - not recorded
+     - 0
+     - 916,223 cell area

@@ -1,14 +1,14 @@
 Release 1.5
 ===========
 
-Release 1.5 is built from commit 2a6512f and has no sign-off verdict yet. It is release 1.4 (commit c7310fd) with the two 10 um core rings 5 um apart
+Release 1.5 is built from commit 2a6512f and is signed off. It is release 1.4 (commit c7310fd) with the two 10 um core rings 5 um apart
 instead of 2 um (commit 2a6512f, flow/pdn.tcl). On TopMetal2, at the north and south sides, the rings ran side by
 side for 3358.28 um, and the kit asks for 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um
 (rule TM2.bR, the kit's layout rules, section 5.25 TopMetal2). Release 1.4's layout broke the rule twice, at
 (2019.84, 339.82) and (2019.84, 1508.60), and sign-off's drc did not report it (runs/topmetal2-wide.rst). The RTL,
 the constraints and every other flow input are release 1.4's. Commit 2a6512f also adds the own check ``make
-drc-topmetal2`` to ``make signoff`` and its cases to CI. The release commit will add to 2a6512f the
-``runs/signoff.csv`` that the release build writes at its verdict, and documents.
+drc-topmetal2`` to ``make signoff`` and its cases to CI. The release commit adds to 2a6512f the
+``runs/signoff.csv`` that the release build wrote, and documents.
 
 .. image:: release-1.5.png
    :alt: chip layout of release 1.5's build, fill left out (scripts/layout_picture.py on the chip GDS)
@@ -34,19 +34,18 @@ folder in a fresh clone of 2a6512f from 02:08 UTC, ran beside it (below).
 Verdict
 -------
 
-By 05:57 UTC sign-off had passed 27 checks and failed none:
+Sign-off ended at 06:07 UTC:
 
 .. code-block:: none
 
-   PASS  lock, design, size, placement, structure, antenna, grid, bench, equiv, crossings, coverage, macros,
-         parasitics, electrical (28 of 28 items), corners, slack (63 of 63 items), routing, exceptions,
-         clocks (27 of 27 items), constrained, sdc, power, ir, lvs (25 of 25 items), rtl, mutants, gatesim (24 of 24)
+   PASS  drc          3 of 3 items passed, 8223 s
+         note: not counted: 46 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2)
+   SIGNOFF PASS einbeck: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-drc with the kit's extra rules had been running since 03:52; its main deck (with the TopMetal2 table, TM2.bR
-included), its density rules and five of its six extra rule decks had ended, and the first extra deck, the longest
-one in release 1.4's builds too, was still running. Its main deck's report holds the 46 markers where a bond pad meets
-its I/O cell, which the check notes and does not count. There is no verdict, and ``runs/signoff.csv`` was not
-written.
+drc ran the main deck (with the TopMetal2 table, TM2.bR included, which reported nothing), the density rules and
+the six extra rule decks. ``runs/signoff.csv`` as recorded, against release 1.4's: setup slack +0.749 ns (+0.492),
+hold slack +0.057 ns (+0.060), cell area 916,223 um2 (916,056), power 34.339 mW (34.348), wire length 3,689,190 um
+(3,686,650), timed endpoints 69,674 (69,671).
 
 Own checks
 ----------
@@ -99,12 +98,12 @@ Build from empty, uninterrupted
 ``make signoff`` with the same settings ran from 02:08 UTC in a fresh clone of 2a6512f with no local changes, into
 an empty build folder, beside the release build. Its synthesis, floorplan, placement, clock tree and global route
 databases are the release build's by checksum (``1_synth.odb`` to ``5_1_grt.odb``). At 05:57 UTC it had ended its
-fifth ECO round and was in the sixth; it had not reached the chip GDS, and has no verdict.
+fifth ECO round and was in the sixth. It reached the chip GDS by 06:07 UTC and was in sign-off when this record was
+written; it has no verdict here.
 
 What the release does not hold
 ------------------------------
 
-- Release 1.5 has no sign-off verdict: drc had not ended.
 - The release build is one build folder filled from empty by three ``make`` runs, not one.
 - ``signoff run --release`` was not run, so the record check against ``runs/signoff.csv`` has not been seen on this
   release.

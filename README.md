@@ -11,13 +11,13 @@ configures it over SPI.
 
 ## Status
 
-**Release 1.4 (commit c7310fd) is the last signed-off release; release 1.5 is built and in sign-off.** Release 1.5 is
-release 1.4 with the two core rings 5 um apart instead of 2 um (commit 2a6512f). Release 1.4's rings break the kit's
-TopMetal2 wide-line space TM2.bR twice, which sign-off's drc does not report (see Known issues). The RTL, constraints
-and every other flow input of release 1.5 are release 1.4's. On its build, `make signoff THREADS=14 FLOW_THREADS=14
-METRICS_THREADS=3 SIGNOFF_THREADS=11` had passed 27 checks by 05:57 UTC, with none failed and drc with the kit's extra
-rules still running, and every own check passed, the new TopMetal2 check among them. Release 1.5 has no verdict yet
-(runs/release-1.5.rst). `make handoff` ran on its build; `signoff run --release` did not.
+**Release 1.5 (flow inputs of commit 2a6512f, records in the commit that adds its runs/signoff.csv) is signed off.**
+It is release 1.4 with the two core rings 5 um apart instead of 2 um. Release 1.4's rings break the kit's TopMetal2
+wide-line space TM2.bR twice, which sign-off's drc does not report (see Known issues). The RTL, constraints and every
+other flow input are release 1.4's. On its build, `make signoff THREADS=14 FLOW_THREADS=14 METRICS_THREADS=3
+SIGNOFF_THREADS=11` gave SIGNOFF PASS, 29 checks, with the kit's extra DRC rules (drc 8223 s), setup +0.749 ns and
+hold +0.057 ns, and every own check passed, the new TopMetal2 check among them (runs/release-1.5.rst). `make handoff`
+ran on its build; `signoff run --release` did not.
 The thread count is part of the command: another count gives another database.
 
 How release 1.5's build ran, plainly: one build folder, empty at the start, filled by three `make` runs in one
@@ -53,7 +53,7 @@ No script or patch of an earlier ECO or metal change is left outside this layout
 the flow, and all of them ran in the release 1.4 build and in release 1.5's.
 
 The figures in the table below come from the release 1.4 build (flow inputs of d06ec7f) unless a row names another
-run.
+run; release 1.5's are in runs/release-1.5.rst.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -87,9 +87,9 @@ run.
 
 What is closed and what is open:
 
-- Open: release 1.5 (flow inputs of 2a6512f) has no sign-off verdict: drc with the kit's extra rules was still
-  running when this was written; every other check that had ended passed, and so did every own check
-  (runs/release-1.5.rst). Its uninterrupted build from empty had not reached the chip GDS.
+- Closed: release 1.5: SIGNOFF PASS, 29 checks, every own check passing, TM2.bR without a marker on its chip GDS
+  (runs/release-1.5.rst). Open for it: `signoff run --release` (not run), and an uninterrupted `make signoff` from
+  empty (one ran beside the release build and had reached the chip GDS at 06:07 UTC, with no verdict).
 - Closed: release 1.4 (commit c7310fd): SIGNOFF PASS with no pending row, every own check passing, its hand-off views
   and release run (runs/release-1.4.rst). Finding F-2 is closed in the RTL and in a signed-off layout, covered by
   `test=reset_cut` and `test=reset_held`. Its layout breaks TM2.bR twice (Known issues), which sign-off does not

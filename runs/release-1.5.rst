@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 is built from commit 2a6512f and is signed off. It is release 1.4 (commit c7310fd) with the two 10 um core rings 5 um apart
+Release 1.5 is commit f8a98ae, built from the flow inputs of commit 2a6512f, and is signed off. It is release 1.4 (commit c7310fd) with the two 10 um core rings 5 um apart
 instead of 2 um (commit 2a6512f, flow/pdn.tcl). On TopMetal2, at the north and south sides, the rings ran side by
 side for 3358.28 um, and the kit asks for 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um
 (rule TM2.bR, the kit's layout rules, section 5.25 TopMetal2). Release 1.4's layout broke the rule twice, at

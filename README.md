@@ -11,7 +11,7 @@ configures it over SPI.
 
 ## Status
 
-**Release 1.5 (flow inputs of commit 2a6512f, records in the commit that adds its runs/signoff.csv) is signed off.**
+**Release 1.5 (commit f8a98ae, flow inputs of 2a6512f) is signed off.**
 It is release 1.4 with the two core rings 5 um apart instead of 2 um. Release 1.4's rings break the kit's TopMetal2
 wide-line space TM2.bR twice, which sign-off's drc does not report (see Known issues). The RTL, constraints and every
 other flow input are release 1.4's. On its build, `make signoff THREADS=14 FLOW_THREADS=14 METRICS_THREADS=3

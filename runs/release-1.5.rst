@@ -98,8 +98,17 @@ Build from empty, uninterrupted
 ``make signoff`` with the same settings ran from 02:08 UTC in a fresh clone of 2a6512f with no local changes, into
 an empty build folder, beside the release build. Its synthesis, floorplan, placement, clock tree and global route
 databases are the release build's by checksum (``1_synth.odb`` to ``5_1_grt.odb``). At 05:57 UTC it had ended its
-fifth ECO round and was in the sixth. It reached the chip GDS by 06:07 UTC and was in sign-off when this record was
-written; it has no verdict here.
+fifth ECO round and was in the sixth. It wrote the chip GDS at 06:13 UTC, began sign-off, and was stopped during
+sign-off at about 06:32 UTC: 20 checks had passed, routing, power, ir, lvs, rtl, mutants, gatesim and drc
+were still running, and it has no verdict.
+
+Its final database, ``eco_hold/6_final.odb``, is the release build's by checksum (sha256 ``248a9e79...``). The two
+chip GDS files have the same size (146,580,678 bytes) but differ byte for byte. Read record by record, outside the
+flow (nothing of that reading is committed): both hold the same 306 cells; every cell but the top cell is the same
+record for record, the cells' dates left out; and the top cell holds the same 1,627,912 elements in both, as a
+multiset, written in another order from element 956,386 on. The build's layout is therefore the release build's,
+but the GDS writer's order of the top cell's elements is not repeatable, and the two files do not match by
+checksum.
 
 What the release does not hold
 ------------------------------

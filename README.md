@@ -91,9 +91,8 @@ What is closed and what is open:
 - Weakness found by a probe: a strict copy of the kit's antenna deck found two nets at cumulative ratios 200.5 and
   200.2 against 200 on release 1.4's chip GDS (runs/antenna-strict.rst); the sign-off help lets a ratio up to 220
   stand. It is not a sign-off check, and it was not run on release 1.5's chip GDS.
-- CI (`.ci/run`): 11 of 11 steps in 14 min 36 s on a clean clone of 2a6512f with an empty HOME, at nice 10, while
-  release 1.5's sign-off and a second build ran on the same machine. The commits after 2a6512f change only records
-  and documents.
+- CI (`.ci/run`): 11 of 11 steps in 13 min 10 s on a clean clone of b2cc235 with an empty HOME, at nice 10. The
+  commits after 2a6512f change only records and documents.
 
 ## Known issues
 

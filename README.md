@@ -101,8 +101,8 @@ Misses against the kit's rules or the project's own limits that sign-off does no
 - `einbeck:drc:rule/TM2.bR`, 'Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um, is 5.0
   um': 2 markers on release 1.4's layout (commit c7310fd), at (2019.84, 339.82) and (2019.84, 1508.60), the middles
   of the south and north pairs of core rings, 10 um wide and 2 um apart over 3358.28 um; every release before 1.5
-  has the rings 2 um apart. Sign-off's drc does not report the rule (runs/topmetal2-wide.rst). Release 1.5 has no
-  marker (`make drc-topmetal2`). Release 1.4's own chip GDS was not checked again; the two markers were found on a
+  has the rings 2 um apart. Sign-off's drc does not report the rule (runs/topmetal2-wide.rst). Fixed in release
+  1.5 (table above). Release 1.4's own chip GDS was not checked again; the two markers were found on a
   floorplan built with the old spacing, at the places reported.
 
 ## Tools
@@ -124,7 +124,7 @@ The project needs these tools on the machine, as they are installed here:
 | `make place` | synthesis, floorplan with the pad ring and power grid, placement; each stage reruns only when its inputs change |
 | `make gds` | the flow on to the clock tree, routing, six ECO rounds on the routed database (placement estimates; extracted parasitics; sizing by load and hold delay beside the late pins; each corner's extraction with sign-off's spread and the video port register clocks; all three corners on the routed wires with the scan chain ends' clocks and the `core_clk` latency spread; hold to 0.05 ns and drivers under 90% of their capacitance limit on sign-off's own extraction, each mode and corner) and the chip GDS with seal ring and fill |
 | `make signoff` | `make gds`, then `signoff run` over every check with `--record` and, beside it, the own checks (`make metrics`), the scan shift, the well rules on the real SRAM layout (`make drc-wells`) and the TopMetal2 wide-line space (`make drc-topmetal2`) on the final database, their lines printed at the end |
-| `make drc-topmetal2` | the kit's rule TM2.bR, which sign-off's drc does not report, measured on the chip GDS; `make drc-topmetal2-cases` shows it failing on a bad case (a CI step) |
+| `make drc-topmetal2` | the kit's rule TM2.bR measured on the chip GDS (Known issues); `make drc-topmetal2-cases` shows it failing on a bad case (a CI step) |
 | `make metrics` | the own checks: four-state reset, utilization, clock gating, `core_clk` latency spread, power of the three workloads, macro enable duty, IR drop with BIST |
 | `make report-delay-cells` | a report, not a check: the delay cells of the final database (or `DELAY_ODB`) by the input that each delays |
 | `make handoff` | the hand-off views from the final database into `build/handoff/`: chip GDS, LEF, netlists, SPEF and Liberty for each corner, each mode's SDC, pin list and chain file (doc/integration.rst) |
